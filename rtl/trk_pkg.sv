@@ -53,6 +53,10 @@ package trk_pkg;
   localparam int PHASE_START = REGION_CYCLES + TRACK_GO_SEEN - TRACK_START_CYCLES + 1;
   localparam int MAX_PASSES = 6;
 
+  // Pass tables hold a zero entry for every 3-bit pass number beyond the last pass, because the
+  // pass and last-pass fields reach 7 and a read past a table's end is undefined.
+  localparam int PASS_ENTRIES = 8;
+
   // track table word
   localparam int ENTRY_ROW = 0;
   localparam int ENTRY_COL = 7;
@@ -93,8 +97,8 @@ package trk_pkg;
   endfunction
 
   // operand cycle of the last use of each window row when pass g is the last one run
-  function automatic logic [MAX_PASSES*16*8-1:0] last_use_table();
-    logic [MAX_PASSES*16*8-1:0] table_bits;
+  function automatic logic [PASS_ENTRIES*16*8-1:0] last_use_table();
+    logic [PASS_ENTRIES*16*8-1:0] table_bits;
     int found;
     table_bits = '0;
     for (int g = 0; g < PASSES; g++) begin
@@ -113,10 +117,10 @@ package trk_pkg;
   endfunction
 
   localparam logic [16*8-1:0] FIRST_USE = first_use_table();
-  localparam logic [MAX_PASSES*16*8-1:0] LAST_USE = last_use_table();
+  localparam logic [PASS_ENTRIES*16*8-1:0] LAST_USE = last_use_table();
 
-  function automatic logic [MAX_PASSES*4-1:0] pass_row_table(bit last);
-    logic [MAX_PASSES*4-1:0] table_bits;
+  function automatic logic [PASS_ENTRIES*4-1:0] pass_row_table(bit last);
+    logic [PASS_ENTRIES*4-1:0] table_bits;
     int row;
     table_bits = '0;
     for (int p = 0; p < PASSES; p++) begin
@@ -126,7 +130,7 @@ package trk_pkg;
     return table_bits;
   endfunction
 
-  localparam logic [MAX_PASSES*4-1:0] PASS_FIRST_ROW = pass_row_table(1'b0);
-  localparam logic [MAX_PASSES*4-1:0] PASS_LAST_ROW = pass_row_table(1'b1);
+  localparam logic [PASS_ENTRIES*4-1:0] PASS_FIRST_ROW = pass_row_table(1'b0);
+  localparam logic [PASS_ENTRIES*4-1:0] PASS_LAST_ROW = pass_row_table(1'b1);
 
 endpackage

@@ -101,6 +101,11 @@ module trk_window
   assign late_phase = (7'(phase) >= late_first) && (7'(phase) <= {1'b0, cur_last_pass, 3'd3});
   assign late_step = 2'(7'(phase) - late_first);
 
+  // last use of each window row when the current region's last pass ends it
+  logic [15:0][7:0] last_use_row;
+
+  assign last_use_row = LAST_USE[cur_last_pass*128 +: 128];
+
   // engine requests per bank
   logic [7:0] seq_busy;
   logic [7:0] engine_grant;
@@ -158,7 +163,7 @@ module trk_window
           assign late_low = PASS_FIRST_ROW[cur_last_pass*4 +: 4] + 4'd7;
           assign late_high = PASS_LAST_ROW[cur_last_pass*4 +: 4] + 4'd7;
           assign late_row[h] = occupied[I] && (window_row[I] >= late_low) && (window_row[I] <= late_high);
-          assign last_cycle[h] = LAST_USE[(cur_last_pass*16 + window_row[I])*8 +: 7];
+          assign last_cycle[h] = last_use_row[window_row[I]][6:0];
         end
       end
     end
