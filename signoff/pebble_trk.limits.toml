@@ -2,7 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 31,000 cells; this is the ceiling, twice that
+# planned size was about 31,000 cells; this is the ceiling, twice that.
+# The first synthesis gave 38,041 cells at the nearest lane count, 8, and the
+# ceiling still holds over that.
 cells = 62000
 
 [limits]
@@ -85,3 +87,10 @@ max = 8
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 52% utilization of cells and macros, a core of
+# 2,679.36 x 1,360.80 um inside a die of 2,699.52 x 1,375.92 um
+[[goal]]
+figure = "die_area_um2"
+min = 3714000
+max = 3714700
