@@ -48,6 +48,75 @@ def ready_cycles(regions, candidates):
     return 40 + regions * REGION_CYCLES + 12 * candidates
 
 
+CANDIDATE_START = 7
+JOB_QUEUE = 3
+
+
+def template_steps(col):
+    return 8 if col % 8 == 0 else 9
+
+
+def ready_edge(t_trailer, regions, refresh, outcomes):
+    """First edge at which a header is accepted after a tracked frame.
+
+    refresh holds (record edge, column) of the frame's records, outcomes holds
+    (accepted, column) of its candidates in trailer order. Edges hold the state after them."""
+    first = t_trailer + TRACK_START + regions * REGION_CYCLES + CANDIDATE_START
+    jobs_at = {edge - 1: col for edge, col in refresh}
+    queue = deque()
+    queued = None
+    engine_left = 0
+    step = "start"
+    index = 0
+    done = False
+    edge = min([first] + [e - 1 for e, _ in refresh])
+    while True:
+        # engine and queue over the edge that follows
+        engine_next = engine_left
+        popped = None
+        if engine_left > 0:
+            engine_next = engine_left - 1
+        elif queue:
+            popped = queue[0]
+        job = jobs_at.get(edge, queued)
+        ready_for_job = len(queue) + (job is not None) < JOB_QUEUE
+
+        # candidate sequence over the edge that follows
+        queued = None
+        step_next = step
+        index_next = index
+        done_next = done
+        if edge >= first:
+            if step == "start" and edge == first:
+                step_next = "load"
+            elif step == "load":
+                step_next = "check"
+            elif step == "check":
+                if index == len(outcomes):
+                    step_next = "end"
+                    done_next = True
+                elif not outcomes[index][0]:
+                    step_next = "load"
+                    index_next = index + 1
+                elif ready_for_job:
+                    step_next = "hold"
+                    queued = outcomes[index][1]
+                    index_next = index + 1
+            elif step == "hold":
+                step_next = "load"
+            if done and engine_left == 0 and not queue:
+                return edge + 1
+
+        if popped is not None:
+            queue.popleft()
+            engine_next = template_steps(popped)
+        if job is not None:
+            queue.append(job)
+        engine_left = engine_next
+        step, index, done = step_next, index_next, done_next
+        edge += 1
+
+
 def signed8(value):
     value &= 0xFF
     return value - 256 if value & 0x80 else value
@@ -216,7 +285,7 @@ class Core:
         self.pending = Settings()
         self.frame = None
         self.busy_end = None
-        self.busy_floor = None
+        self.ready_end = None
         self.early_seen = False
         self.mbist = mbist
         self.acting_from = None
@@ -253,10 +322,8 @@ class Core:
         if self.acting_from is None or edge < self.acting_from or self.mbist:
             return
         if self.state == self.BUSY:
-            if edge >= self.busy_end:
+            if edge >= self.ready_end:
                 self.state = self.HUNT if self.early_seen else self.ARMED
-            elif valid and edge >= self.busy_floor:
-                raise AmbiguousStimulus("word at edge %d may find the tracker busy or ready" % edge)
         # idle cycles count through Busy, so a long enough wait arms the parser when tracking ends
         if self.state == self.HUNT and self.idle >= IDLE_CYCLES:
             self.state = self.ARMED
@@ -381,6 +448,7 @@ class Core:
                 self._note("retired_missed")
 
         accepted = []
+        outcomes = []
         for j, (row, col) in enumerate(frame.candidates):
             free = [s for s in range(SLOTS) if s not in live_next]
             if row > ROW_LIMIT or col > COL_LIMIT:
@@ -393,6 +461,7 @@ class Core:
                 drop = "dropped_full"
             else:
                 drop = None
+            outcomes.append((drop is None, col))
             if drop:
                 self._note(drop)
                 self.counts.bump("dropped")
@@ -409,10 +478,12 @@ class Core:
         self.early_seen = False
         # the pipeline keeps in_valid low for the ready time, so the next header comes one edge later
         self.busy_end = t_trailer + ready_cycles(len(regions), len(frame.candidates)) + 1
-        self.busy_floor = t_trailer + TRACK_START + len(regions) * REGION_CYCLES
+        refresh = [(r.edge, r.col) for r in self.records if r.trailer == t_trailer]
+        self.ready_end = ready_edge(t_trailer, len(regions), refresh, outcomes)
         self.events.append((t_trailer, "accepted", self.busy_end))
         self.last_frame = {"t_trailer": t_trailer, "regions": len(regions),
                            "candidates": len(frame.candidates), "busy_end": self.busy_end,
+                           "ready_end": self.ready_end, "outcomes": outcomes, "refresh": refresh,
                            "number": number}
 
     def quiet(self, first, last):

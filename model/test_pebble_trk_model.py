@@ -115,6 +115,7 @@ class Framing(unittest.TestCase):
         t0 = driver.frame(0, band, [(10, 20)])
         self.assertEqual(driver.core.live, {0})
         self.assertEqual(driver.core.busy_end, t0 + 40 + 12 + 1)
+        self.assertEqual(driver.core.ready_end, t0 + 46)
         driver.idle(52)
         t1 = driver.frame(0, band)
         record = driver.core.records[-1]
@@ -238,6 +239,32 @@ class Status(unittest.TestCase):
     def test_settings_pack(self):
         self.assertEqual(m.Settings().pack(), 1024 | 4 << 14 | 4 << 18)
         self.assertEqual(m.Settings.unpack(m.Settings(77, 3, 9).pack()), m.Settings(77, 3, 9))
+
+    def test_ready_edge_without_templates(self):
+        # candidate phase from edge t + 31: load, check, done
+        self.assertEqual(m.ready_edge(100, 0, [], []) - 100, 35)
+        self.assertEqual(m.ready_edge(100, 0, [], [(False, 3)]) - 100, 37)
+        self.assertEqual(m.ready_edge(100, 0, [], [(False, 3)] * 16) - 100, 35 + 2 * 16)
+        self.assertEqual(m.ready_edge(100, 2, [], []) - 100, 35 + 2 * m.REGION_CYCLES)
+
+    def test_ready_edge_with_templates(self):
+        # one job: taken from the queue, then 8 or 9 reads
+        self.assertEqual(m.ready_edge(100, 0, [], [(True, 16)]) - 100, 45)
+        self.assertEqual(m.ready_edge(100, 0, [], [(True, 17)]) - 100, 46)
+        # a record's refresh after the last region delays the end by its job
+        record = 100 + 24 + m.REGION_CYCLES + 6
+        self.assertEqual(m.ready_edge(100, 1, [(record, 21)], []), record + 11)
+        self.assertEqual(m.ready_edge(100, 1, [(record, 24)], []), record + 10)
+        # the engine paces accepted candidates once three jobs wait
+        paced = m.ready_edge(100, 0, [], [(True, 17)] * 8) - 100
+        self.assertEqual(paced, 31 + 5 + 8 * 10)
+        self.assertEqual(m.ready_edge(100, 0, [], [(True, 17)] * 8 + [(False, 3)]) - 100, paced)
+        # the ready edge never passes the bound
+        for regions in (0, 1, 64):
+            for count in (0, 16):
+                outcomes = [(True, 17)] * count
+                self.assertLessEqual(m.ready_edge(100, regions, [], outcomes) - 100,
+                                     m.ready_cycles(regions, count) + 1)
 
 
 if __name__ == "__main__":

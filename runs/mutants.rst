@@ -52,5 +52,62 @@ random seeds on the mutated and the original RTL:
      - it adds one cycle per rejected candidate, inside the ready bound, and the
        specification fixes only that bound
 
-The all-modules bar therefore stays open at 25 of 30, and the item is listed
-in ``signoff/pending``. The control bar passes.
+The all-modules bar stayed open at 25 of 30.
+
+Exact ready edge
+----------------
+
+The hold-state survivor changes only the cycle at which the tracker is ready,
+which the specification gave as an upper bound. The specification now fixes
+that edge exactly (Schedule), from the candidate checks, the queue of three
+template jobs and the template engine's 8 or 9 reads a job. The reference
+model follows the same rules, and before any test was written it was compared
+with the RTL's ready edge in every tracked frame of the twelve runs (66 frames,
+no difference). The ``framing`` run now sends headers at exactly the ready
+edge after 16 rejected candidates, after a mix of accepted and rejected ones
+and after regions alone, and one edge early twice, which must be refused.
+With the hold state one cycle is added for every rejected candidate, the header
+at the ready edge is refused and the frame's records are missing::
+
+    error at 836059875 ns, edge 114529: record 104 (02b1403715000028) missing at edge 114528
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+   * - RTL freeze
+     - 25 of 30
+     - 19 of 20
+   * - Exact ready edge (``signoff run --only design,bench,coverage,mutants``)
+     - 26 of 30
+     - 19 of 20
+
+The hold-state mutant (number 29 of the draw) is caught by ``framing``. The
+four survivors over all modules are the two above on the pass tables of the
+window fetch and the two reset faults.
+
+Reset faults
+------------
+
+Both reset survivors sit in logic that is clocked while its reset is
+asserted: the request synchronizer is always on, and the table collar's clock
+runs in reset (``collar_on`` resets to 1). A reset of the specified minimum
+length gives each at least two edges, which load the reset value from a
+stage that is itself reset, so no port shows the fault. Three tests were tried:
+
+#. each reset alone at exactly its minimum length, four times from a random
+   point of ingest or tracking, with every reset value that the ports show
+   checked afterwards (``resets``);
+#. a core reset in each of 20 cycles of a settings transfer and a ring reset
+   in each of 12 ring cycles, so that resets meet a pending request
+   (``resets``);
+#. core resets that follow marches over the table macros (``mbist``,
+   ``mbist_fault``, twelve sessions).
+
+No run fails under either mutant. Whether the flop held 1 at each of these
+resets was not traced. A check of each flop's value in the cycle in
+which the reset asserts would catch both, but the sign-off's bench drives the
+ports alone and its mutants are simulated on a flattened netlist, so such a
+check cannot run there. Both stay survivors.

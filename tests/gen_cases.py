@@ -481,6 +481,46 @@ def framing(seed):
     counts = sc.model.counts
     expect((counts.truncated, counts.malformed, counts.early) == (2, 3, 5), "framing counts %r" % counts)
     read()
+
+    # the ready edge exactly: a header there is taken, one edge before it is refused as early
+    def next_at_ready(lead=0):
+        last = sc.model.last_frame
+        sc.idle_until(last["ready_end"] - lead)
+        return last["ready_end"]
+
+    def edge_rows(count):
+        # rows past the band's last template row once the next frame's move is added
+        return [(57 + j % 4 - shift - 1, 8 * j + 3) for j in range(count)]
+
+    expect(good(1, 1, cands, gap_after=0)["tracked"], "framing F13")
+    ready = next_at_ready()
+    info = good(1, 1, edge_rows(16), gap_after=0)
+    expect(info["tracked"] and info["header"] == ready and info["regions"] > 0, "framing: header at the ready edge")
+    ready = next_at_ready()
+    mixed = [(12, 24), (13, 26), (40, 96), (40, 101), (58, 50), (20, 160), (20, 161), (44, 232)]
+    info = good(1, 1, mixed, gap_after=0)
+    expect(info["tracked"] and info["header"] == ready, "framing: header at the ready edge after candidates")
+    expect(sum(1 for taken, _ in info["outcomes"] if not taken) >= 2, "framing: rejected candidates")
+    ready = next_at_ready()
+    info = good(1, 1, gap_after=0)
+    expect(info["tracked"] and info["header"] == ready and info["regions"] > 0, "framing: header at the ready edge")
+    next_at_ready(1)
+    sc.word(model.HEADER_TAG << 24 | 1)
+    sc.idle(model.IDLE_CYCLES + 10)
+    sc.sync()
+    expect(sc.model.counts.early == 6, "framing: header one edge before the ready edge")
+    info = good(1, 1, cands, gap_after=0)
+    expect(info["tracked"] and info["regions"] == 0, "framing: early header must retire the tracks")
+    ready = next_at_ready()
+    info = good(1, 1, edge_rows(6), gap_after=0)
+    expect(info["tracked"] and info["header"] == ready and info["regions"] > 0, "framing: header at the ready edge")
+    next_at_ready(1)
+    sc.word(model.HEADER_TAG << 24 | 1)
+    sc.idle(model.IDLE_CYCLES + 10)
+    sc.sync()
+    expect(sc.model.counts.early == 7, "framing: header one edge before the ready edge after rejected candidates")
+    expect(good(1, 1, cands)["tracked"], "framing F14")
+    read()
     sc.idle(20)
     return sc
 
@@ -623,6 +663,39 @@ def resets(seed, core_offsets=tuple(range(13)) + tuple(range(14, 64, 7)), ring_o
     sc.ring_at_edge(sc.now() + 20)
     sc.read_status()
     ring_done(sc, 20)
+
+    # each reset alone at exactly its minimum length, from a random point of ingest or tracking
+    for k in range(4):
+        info = check_frame(sc, 0, 890 + k, cands=PAIRS[k % 2::2], gap_after=0)
+        if k % 2 == 0:
+            sc.idle_until(info["t_trailer"] + rng.randrange(1, info["ready_end"] - info["t_trailer"]))
+        else:
+            sc.idle_until(info["ready_end"] + 16)
+            belt_scene(sc, 0, 18, 894 + k)
+            sc.frame(3, words=rng.randrange(1, 4096), gap_after=0)
+        release = sc.core_reset(3)
+        sc.idle_until(release + 3 + model.IDLE_CYCLES)
+        info = check_frame(sc, 0, 895 + k)
+        expect(info["tracked"] and info["header"] == release + 3 + model.IDLE_CYCLES and info["regions"] == 0
+               and info["number"] == 0, "resets: core reset of minimum length at a random point")
+        sc.ring_at_edge(sc.now() + 20)
+        sc.read_status()
+        ring_done(sc)
+
+        belt_scene(sc, 0, 18, 900 + k)
+        header = sc.now()
+        sc.ring_at_edge(header + rng.randrange(20, 4200))
+        sc.ring_reset(3)
+        sc.ring_shift(S_A.pack() << 2 | 0b10, bits=66, ignored=2, check=True)
+        sc.frame(0, PAIRS[:2])
+        ring_done(sc, 20)
+        check_frame(sc, 0, 905 + k, cands=())
+        sc.ring_at_edge(sc.now() + 20)
+        sc.read_status()
+        ring_done(sc)
+        sc.ring_at_edge(sc.now())
+        sc.write_settings(S_A)
+        ring_done(sc, 20)
     return sc
 
 

@@ -292,11 +292,15 @@ class Scenario:
             self._ring(RING_CYCLES, cycles)
             self.ring_time += cycles * RING_NS
 
-    def ring_shift(self, value, bits=64, ignored=0):
-        """Shift bits in, lowest first; the first shifts are given while the ring is still in reset."""
+    def ring_shift(self, value, bits=64, ignored=0, check=False):
+        """Shift bits in, lowest first; the first shifts are given while the ring is still in reset.
+
+        With check, the 64 bits that leave on ring_out must equal the chain as it was."""
+        mask = (1 << 64) - 1 if check else 0
+        expect = self.ring_chain if check else 0
         for j in range(ignored, bits):
             self.ring_chain = (self.ring_chain >> 1) | (((value >> j) & 1) << 63)
-        self._ring(RING_SHIFT, bits, din=value)
+        self._ring(RING_SHIFT, bits, mask=mask, din=value, expect=expect)
         self.ring_time += bits * RING_NS
 
     def ring_update(self):
