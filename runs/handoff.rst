@@ -1,0 +1,124 @@
+Hand-off views from the freeze layout
+=====================================
+
+``make handoff`` was run on the freeze layout into ``build/h_handoff/out``.
+The views were then read back: the abstract and each Liberty view in a
+layout session under a small top that instantiates the block, and the netlist
+with its SPEF and functional SDC in a timing session at each corner. The
+session logs' read lines and warnings are kept in ``tools/``.
+
+The first hand-off wrote its Liberty views from the functional SDC, with the
+mode's ``sg13g2_buf_4`` driving cell and 20 fF loads on the ports, and from
+one nominal SPEF at every corner. The views are now written from
+``constraints/pebble_trk_view.sdc``, the functional SDC without the driving
+cell and loads, and each corner reads its own SPEF. The slow view written the
+old way and one written from the new constraints with the nominal SPEF were
+identical, byte for byte. The buffer did not reach the arcs with this tool,
+so the earlier note that the chip would count it twice was wrong. The new
+constraints still keep the views free of the chip's boundary, whatever tool
+writes them, and a check now holds them to that. The views were also written
+without port delays, with every port delay 1 ns larger, and without any
+exception. The first two gave the same view. The third differed only by
+removal arcs on the two reset pins.
+
+Sign-off scales the capacitance of one nominal extraction by 1.12 and 0.88
+for its slow and fast corners. The hand-off now writes one SPEF for each
+corner in the same way. The router's extraction came to 0.85% more
+capacitance than sign-off's nominal extraction of the same layout (1,304.8
+against 1,293.8 pF over 53,169 nets, median ratio 0.987 on nets over 5 fF).
+
+The netlist was copied from the flow, which leaves out the 31 antenna diodes
+that the SPEF names. The timing session then gave 132 warnings for missing
+pins and nodes on 31 input nets. The netlist is now written from the database
+with the diodes, and the warnings are gone. The mode SDCs were written before
+the tree was declared built, so their port budgets counted from the ideal
+clock edge and clocks were ideal. They are now written after the SPEF is read,
+with propagated clocks and budgets referenced to the register nearest the
+mean arrival, as sign-off reads them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - Liberty constraints
+     - functional SDC with driving cell and loads
+     - ``pebble_trk_view.sdc``, no driving cell or load
+   * - Liberty parasitics
+     - nominal SPEF at all corners
+     - the corner's SPEF; the slow clock tree paths rose by 0.058 to 0.096 ns
+   * - SPEF
+     - one nominal file
+     - three files, capacitance scaled 1.12, 1 and 0.88
+   * - Netlist and SPEF read together
+     - 132 warnings
+     - 0 warnings
+   * - Mode SDCs
+     - ideal clocks, budgets from the clock edge
+     - propagated clocks, budgets from the mean arrival
+
+The timing session on the hand-off's netlist, SPEF and functional SDC is
+close to sign-off's timing of the same layout, 19 ps short at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup slack, hand-off (ns)
+     - Setup slack, sign-off (ns)
+     - Hold slack, hand-off (ns)
+     - Hold slack, sign-off (ns)
+   * - slow_1p08V_125C
+     - +0.020
+     - +0.039
+     - +0.138
+     - +0.146
+   * - typ_1p20V_25C
+     - +2.022
+     - +2.121
+     - +0.089
+     - +0.099
+   * - fast_1p32V_m40C
+     - +2.608
+     - +2.657
+     - +0.054
+     - +0.065
+
+Warnings in the read-back sessions, each the same at all three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Warnings
+     - Cause
+   * - Abstract, netlist, SPEF and mode SDCs written
+     - 0
+     -
+   * - Liberty written
+     - 1
+     - the exceptions with ``-to`` are left out (see the integration notes)
+   * - Abstract and Liberty read under the top
+     - 1
+     - the eight ``scan_out`` pins have no arc in the functional mode
+   * - Netlist, SPEF and SDC timed
+     - 1
+     - no LEF is read in a timing session
+
+Under the top, with the block's functional SDC, setup passed at the typical
+and fast corners and missed by 1.96 ns at the slow corner (``mbist_fail``).
+Hold on the west inputs missed by 2.90, 1.78 and 1.20 ns at the slow, typical
+and fast corners. The top has no clock tree, so its port budgets count from
+the ideal edge at the block's pin, while the block's count from its
+registers' mean arrival, 2.29 to 3.20 ns later at the slow corner by the view.
+The misses are that insertion delay and say nothing of the views.
+
+``make handoff-check`` holds the constraints of each Liberty session to no
+driving cell, drive, load or input slew, and passed. ``make
+handoff-check-bad`` runs the same check on the functional SDC as handed off,
+which keeps the driving cell, and the check failed there as it must.
+
+Not checked: the Liberty views against flat timing at a top whose tree meets
+the block's insertion delay, the GDS (copied from the flow and not read
+back), and the views of the test modes, which are not written.
