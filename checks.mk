@@ -41,14 +41,20 @@ CHECKS_TYPICAL_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 CHECKS_IR_DIR ?= $(CHECKS_OUT)/ir
 CHECKS_WORKLOADS := full quarter idle
 
-.PHONY: checks check-scan check-xprop check-xprop-layout check-gating check-power check-enables check-tm2 \
-  check-pins check-ir-picture checks-bad check-scan-bad check-xprop-bad check-gating-bad check-power-bad \
-  check-enables-bad check-tm2-bad check-pins-bad check-ir-picture-bad
+.PHONY: checks check-scan check-mbist-netlist check-xprop check-xprop-layout check-gating check-power check-enables \
+  check-tm2 check-pins check-ir-picture checks-bad check-scan-bad check-mbist-netlist-bad check-xprop-bad \
+  check-gating-bad check-power-bad check-enables-bad check-tm2-bad check-pins-bad check-ir-picture-bad \
+  check-clock-tree check-clock-tree-bad
 
 .PRECIOUS: $(CHECKS_OUT)/sim/%.f $(CHECKS_OUT)/sim/%.log $(CHECKS_OUT)/sim/%.window $(CHECKS_OUT)/sim/%.vcd \
   $(CHECKS_OUT)/power/%.log
 
-CHECKS_TARGETS := check-scan check-xprop check-gating check-power check-enables check-tm2 check-pins check-ir-picture
+CHECKS_TARGETS := check-scan check-mbist-netlist check-xprop check-gating check-power check-enables check-tm2 check-pins \
+  check-ir-picture
+# the placed design has no clock tree yet
+ifeq ($(CHECKS_STAGE),final)
+CHECKS_TARGETS += check-clock-tree
+endif
 
 # Every check runs, and the step fails after the summary if any of them failed.
 define run_checks
@@ -93,6 +99,43 @@ check-scan: $(CHECKS_NETLIST) $(CHECKS_SCAN_REPORT)
 check-scan-bad: $(CHECKS_NETLIST)
 	! ( $(call scan_shift,$<,tests/cases/scan_shift_bad/stitch.log,$(CHECKS_OUT)/bad/scan) )
 	@echo "scan shift failed on the wrong chain lengths, as it must"
+
+# MBIST march on the netlist: one clean run, then one run for each macro with a stuck bit
+# (instance:bit:value), spread over both halves of the word and both values
+CHECKS_MBIST_FAULTS := u_wbank0:0:1 u_wbank1:9:0 u_wbank2:18:1 u_wbank3:27:0 u_wbank4:36:1 u_wbank5:45:0 \
+  u_wbank6:54:1 u_wbank7:63:0 u_tmpl0:5:1 u_tmpl1:58:0 u_ttab0:31:1 u_ttab1:32:0
+CHECKS_MBIST_JOBS := 2
+mbist_fault_args = $(word 1,$(1)) +sram_fault=$(word 1,$(1)) +sram_fault_bit=$(word 2,$(1)) \
+  +sram_fault_value=$(word 3,$(1)) +expect_fail=1
+
+# Every run is kept and judged, so one failing run still leaves the others' figures.
+define mbist_netlist
+	mkdir -p $(2) && \
+	printf '%s\n' $(CHECKS_CELLS) $(CHECKS_MACRO_MODELS) $(1) tb/mbist_netlist_tb.sv > $(2)/mbist.f && \
+	{ printf '%s\n' "clean +expect_fail=0" \
+	  $(foreach fault,$(CHECKS_MBIST_FAULTS),"$(call mbist_fault_args,$(subst :, ,$(fault)))") | \
+	xargs -P $(CHECKS_MBIST_JOBS) -L 1 sh -c '$(SIM_RUN) $(call SIM_FILES,$(2)/mbist.f) \
+	  $(call SIM_TOP,mbist_netlist_tb) $(SIM_NETLIST_OPTIONS) "$$@" > $(2)/$$0.log 2>&1'; \
+	status=$$?; failed=0; \
+	for run in clean $(foreach fault,$(CHECKS_MBIST_FAULTS),$(word 1,$(subst :, ,$(fault)))); do \
+	  if tail -1 $(2)/$$run.log | grep -qx 'MBIST PASS'; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-9s %-5s %s\n' $$run $$result "$$(grep -h 'mbist_done rose' $(2)/$$run.log)"; \
+	done; \
+	echo "$$failed of $(words clean $(CHECKS_MBIST_FAULTS)) MBIST runs failed"; test $$failed -eq 0 && test $$status -eq 0; }
+endef
+
+check-mbist-netlist: $(CHECKS_NETLIST)
+	$(call mbist_netlist,$<,$(CHECKS_OUT)/mbist)
+
+# a netlist copy whose u_ttab1 collar can never flag a miscompare
+check-mbist-netlist-bad: $(CHECKS_NETLIST)
+	mkdir -p $(CHECKS_DIR)/bad/mbist
+	sed -e '/\\u_ttab1\.bist_fail\$$/,/;/ s/\.D([^)]*)/.D(1'\''b0)/' $< > $(CHECKS_DIR)/bad/mbist/pebble_trk_tied.v
+	grep -A5 '\\u_ttab1\.bist_fail\$$' $(CHECKS_DIR)/bad/mbist/pebble_trk_tied.v | grep -qF ".D(1'b0)"
+	! ( $(call mbist_netlist,$(CHECKS_DIR)/bad/mbist/pebble_trk_tied.v,$(CHECKS_DIR)/bad/mbist) )
+	tail -1 $(CHECKS_DIR)/bad/mbist/clean.log | grep -qx 'MBIST PASS'
+	! tail -1 $(CHECKS_DIR)/bad/mbist/u_ttab1.log | grep -qx 'MBIST PASS'
+	@echo "MBIST failed on the netlist with the u_ttab1 fail bit tied low, as it must"
 
 # control outputs known after reset, four-state
 define xprop
@@ -149,7 +192,7 @@ define power_run
 	mkdir -p $(CHECKS_OUT)/power
 	CHECK_LEFS="$(LEFS)" CHECK_LIBS="$(CHECKS_TYPICAL_LIBS)" CHECK_DEF=$(CHECKS_DEF) \
 	  CHECK_SDC=constraints/pebble_trk_func.sdc $(if $(CHECKS_SPEF),CHECK_SPEF=$(CHECKS_SPEF)) \
-	  CHECK_SCOPE=activity_tb/bench/dut CHECK_VCD=$(CHECKS_OUT)/sim/$(1).vcd \
+	  CHECK_SCOPE=activity_tb/bench/dut CHECK_VCD=$(CHECKS_OUT)/sim/$(1).vcd CHECK_INSTANCES=$(CHECKS_OUT)/power/$(1).tsv \
 	  CHECK_WINDOW="$$(cat $(CHECKS_OUT)/sim/$(1).window)" PLATFORM_DIR=$(PLATFORM_DIR) $(2) \
 	  $(CHECKS_OPENROAD) scripts/power.tcl > $(CHECKS_OUT)/power/$(1).log 2>&1 || (tail -20 $(CHECKS_OUT)/power/$(1).log; exit 1)
 endef
@@ -164,8 +207,11 @@ $(CHECKS_DIR)/final/pebble_trk.spef: $(CHECKS_DEF) scripts/extract.tcl
 	  > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; exit 1)
 	mv $@.part $@
 
+# standard-cell ratios over whole frames, and the power of each unit
 check-power: $(foreach workload,$(CHECKS_WORKLOADS),$(CHECKS_OUT)/power/$(workload).log)
-	$(CHECKS_PYTHON) scripts/power_ratio.py $(foreach workload,$(CHECKS_WORKLOADS),--$(workload) $(CHECKS_OUT)/power/$(workload).log)
+	$(CHECKS_PYTHON) scripts/power_ratio.py $(foreach workload,$(CHECKS_WORKLOADS),--$(workload) $(CHECKS_OUT)/power/$(workload).log) \
+	  $(foreach workload,$(CHECKS_WORKLOADS),--instances $(workload)=$(CHECKS_OUT)/power/$(workload).tsv) \
+	  | tee $(CHECKS_OUT)/power/summary.txt; test $${PIPESTATUS[0]} -eq 0
 
 check-power-bad:
 	! $(CHECKS_PYTHON) scripts/power_ratio.py $(foreach workload,$(CHECKS_WORKLOADS),--$(workload) tests/cases/power_bad/$(workload).log)
@@ -200,9 +246,64 @@ $(CHECKS_OUT)/ir/VDD.voltage.csv: $(CHECKS_OUT)/sim/full_track.vcd scripts/power
 	$(call power_run,full_track,CHECK_IR_DIR=$(@D))
 
 check-ir-picture: $(CHECKS_IR_DIR)/VDD.voltage.csv
-	$(CHECKS_PYTHON) scripts/ir_picture.py --vdd $< --vss $(CHECKS_IR_DIR)/VSS.voltage.csv -o $(CHECKS_OUT)/ir_drop.png
+	$(CHECKS_PYTHON) scripts/ir_picture.py --vdd $< --vss $(CHECKS_IR_DIR)/VSS.voltage.csv --def $(CHECKS_DEF) \
+	  $(addprefix --lef ,$(MACRO_LEFS)) -o $(CHECKS_OUT)/ir_drop.png
 
 check-ir-picture-bad:
 	! $(CHECKS_PYTHON) scripts/ir_picture.py --vdd tests/cases/ir_picture_bad/VDD.voltage.csv \
-	  --vss tests/cases/ir_picture_bad/VSS.voltage.csv -o $(CHECKS_DIR)/bad/ir_drop.png
+	  --vss tests/cases/ir_picture_bad/VSS.voltage.csv --def $(CHECKS_DEF) $(addprefix --lef ,$(MACRO_LEFS)) \
+	  -o $(CHECKS_DIR)/bad/ir_drop.png
 	@echo "IR picture failed on the voltage file without its columns, as it must"
+
+# clock trees of the final layout, one timing session a corner with that corner's libraries alone
+CHECKS_CORNERS := slow typical fast
+CHECKS_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+CHECKS_LIBS_typical := $(CHECKS_TYPICAL_LIBS)
+CHECKS_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+CHECKS_CLOCK_TARGETS := flow/clock_targets.txt
+CHECKS_CLOCK_BAD := tests/cases/clock_tree_bad
+
+$(CHECKS_OUT)/clock/%.figures: $(CHECKS_DEF) $(CHECKS_SPEF) $(SDC_FILES) scripts/clock_tree.tcl scripts/read_layout.tcl
+	mkdir -p $(@D)
+	CHECK_LEFS="$(LEFS)" CHECK_LIBS="$(CHECKS_LIBS_$*)" CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF) \
+	  CHECK_SDC=constraints/pebble_trk_func.sdc CHECK_CORNER=$* CHECK_FIGURES=$@.part \
+	  $(CHECKS_OPENROAD) scripts/clock_tree.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
+	mv $@.part $@
+
+ifeq ($(CHECKS_STAGE),final)
+check-clock-tree: $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_OUT)/clock/$(corner).figures) $(CHECKS_CLOCK_TARGETS) \
+  scripts/clock_tree.py
+	$(CHECKS_PYTHON) scripts/clock_tree.py --targets $(CHECKS_CLOCK_TARGETS) -o $(CHECKS_OUT)/clock/report.txt \
+	  $(filter %.figures,$^)
+else
+check-clock-tree:
+	@echo "clock tree: the placed design has no tree yet, so run this check with CHECKS_STAGE=final"; exit 1
+endif
+
+# $(1) targets, $(2) figures, $(3) report, $(4) the fault that the report must name
+define clock_tree_bad
+	! $(CHECKS_PYTHON) scripts/clock_tree.py --targets $(1) $(2) > $(3) && grep -qF '$(4)' $(3)
+endef
+
+# The freeze tree's figures meet targets equal to them, then fail on targets that the tree
+# misses, on a skew that could not be computed, on a missing figure and on a cut-off session.
+check-clock-tree-bad:
+	mkdir -p $(CHECKS_DIR)/bad/clock
+	$(CHECKS_PYTHON) scripts/clock_tree.py --targets $(CHECKS_CLOCK_BAD)/met.txt $(CHECKS_CLOCK_BAD)/*.figures \
+	  > $(CHECKS_DIR)/bad/clock/met.txt
+	$(call clock_tree_bad,$(CHECKS_CLOCK_BAD)/missed.txt,$(CHECKS_CLOCK_BAD)/*.figures,$(CHECKS_DIR)/bad/clock/missed.txt,MISS clk buffers)
+	sed 's/^clk skew_port_registers .*/clk skew_port_registers none/' $(CHECKS_CLOCK_BAD)/slow.figures \
+	  > $(CHECKS_DIR)/bad/clock/none.figures
+	$(call clock_tree_bad,$(CHECKS_CLOCK_BAD)/met.txt,$(CHECKS_DIR)/bad/clock/none.figures $(CHECKS_CLOCK_BAD)/typical.figures \
+	  $(CHECKS_CLOCK_BAD)/fast.figures,$(CHECKS_DIR)/bad/clock/none.txt,clk skew_port_registers is not a number)
+	sed '/^clk stages_max /d' $(CHECKS_CLOCK_BAD)/typical.figures > $(CHECKS_DIR)/bad/clock/missing.figures
+	$(call clock_tree_bad,$(CHECKS_CLOCK_BAD)/met.txt,$(CHECKS_CLOCK_BAD)/slow.figures $(CHECKS_DIR)/bad/clock/missing.figures \
+	  $(CHECKS_CLOCK_BAD)/fast.figures,$(CHECKS_DIR)/bad/clock/missing.txt,clk stages_max differs between the corner sessions)
+	sed '/^ring_clk /,$$d' $(CHECKS_CLOCK_BAD)/fast.figures > $(CHECKS_DIR)/bad/clock/cut.figures
+	$(call clock_tree_bad,$(CHECKS_CLOCK_BAD)/met.txt,$(CHECKS_CLOCK_BAD)/slow.figures $(CHECKS_CLOCK_BAD)/typical.figures \
+	  $(CHECKS_DIR)/bad/clock/cut.figures,$(CHECKS_DIR)/bad/clock/cut.txt,no end line)
+	@echo "clock tree failed on missed targets, an uncomputed skew, a missing figure and a cut-off session, as it must"

@@ -69,7 +69,44 @@ set_propagated_clock [all_clocks]
 puts "ACTIVITY window $::env(CHECK_WINDOW)"
 read_vcd -scope $::env(CHECK_SCOPE) $::env(CHECK_VCD)
 report_activity_annotation
-report_power
+if {[regexp {_((typ|slow|fast)_\w+)\.lib$} [lindex $::env(CHECK_LIBS) 0] -> corner]} {
+  puts "corner: $corner"
+}
+report_power -digits 4
+
+# power of every instance and its group
+# The clock tree is every instance whose outputs all carry a clock (clock buffers, inverters
+# and gates), with the switching power of the clock nets that they drive. The clock pins'
+# internal power stays with the flops and macros, and the gates' enable flops are other cells.
+# This matches the Clock group of report_power, and the ratio script holds the sums to it.
+if {[info exists ::env(CHECK_INSTANCES)]} {
+  set table [open $::env(CHECK_INSTANCES) w]
+  puts $table "instance\tcell\tgroup\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+  foreach inst [sta::network_leaf_instances] {
+    if {[$inst liberty_cell] eq "NULL"} { continue }
+    set outputs 0
+    set clocks 0
+    foreach pin [get_pins -quiet -of_objects $inst] {
+      if {[get_property $pin direction] eq "output"} {
+        incr outputs
+        if {[sta::is_clock $pin]} { incr clocks }
+      }
+    }
+    if {[get_property $inst is_macro] || [get_property $inst is_memory]} {
+      set group macro
+    } elseif {$outputs == 0} {
+      continue
+    } elseif {$clocks == $outputs} {
+      set group clock_tree
+    } else {
+      set group cell
+    }
+    puts $table [join [list [get_full_name $inst] [get_property $inst ref_name] $group \
+      {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
+  }
+  close $table
+  puts "instances: $::env(CHECK_INSTANCES)"
+}
 
 # static drop of each rail
 if {[info exists ::env(CHECK_IR_DIR)]} {
