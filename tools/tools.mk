@@ -17,5 +17,8 @@ LAYOUT_RUN = taskset -c 0-7 $(LAYOUT) -no_splash -exit
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE) -no_splash -exit
 
 # The layout tool builds a latency set on a clock pin as skew only when asked, and removes
-# the latency from the constraints after the tree is built.
-export CTS_TREE_ARGS = -latency_as_skew
+# the latency from the constraints after the tree is built. Its tree is built of buffers
+# alone and aims at 0.2 ns of clock slew at the slow corner (about 0.13 ns at typical). A
+# skew bound (-max_skew 0.3) made it put a buffer below nearly every register gate on
+# some placements, doubling the tree, so none is given.
+export CTS_TREE_ARGS = -latency_as_skew -no_inverters -max_slew 0.2
