@@ -19,3 +19,8 @@ set_input_delay {*}$ring_outside -min 0.0 -add_delay [get_ports {scan_en test_mo
 # only shift mode uses, where both clocks run at 40 ns with 10 ns port budgets. The layout
 # therefore bounds it by that mode's 20 ns rather than by the 7.30 ns crossing bound.
 set_max_delay 20.0 -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+
+# Data nets are held to 0.75 ns of transition in the layout. Weak cells left on long wires
+# reached 1.6 ns, and such a path lost 0.5 ns between the flow's nominal extraction and the
+# sign-off's slow corner with its larger wire resistance.
+set_max_transition 0.75 [current_design]

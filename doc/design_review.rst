@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it,
 from the requirements and the plan alone. A second reading of the plan later
-added five cases (R2-1 to R2-5). Each row gives the failing case, its severity,
+added five cases (R2-1 to R2-5). The clock-tree plan and the row of lanes,
+added after RTL freeze, were reviewed the same way from the requirements and
+the changed sections, and gave seven cases (R3-1 to R3-7). Each row gives the failing case, its severity,
 the fix, and the test or run that covers it. Bench runs are named by their
 ``+test`` argument.
 
@@ -176,3 +178,62 @@ the fix, and the test or run that covers it. Bench runs are named by their
      - A settings-wanted flag in the always-on island, set by the core reset
        and cleared by a completed transfer, makes the ring send again.
      - ``resets``
+   * - R3-1
+     - The specification said that every gate enable comes from a flop beside
+       its gate. The root and unit enables reach their gates through an
+       inverter, so the gate placement moved no flop (the root gate stood
+       591 um from its enable flop), and the other gates' enables come from
+       logic.
+     - serious
+     - The gate placement follows an enable through inverters and buffers to
+       its flop and moves the chain beside the gate, for the gates named in
+       the RTL (38 flops). The specification now says that the root and unit
+       enables come from a flop beside the gate and the others from logic.
+     - ``FLW-0930`` line of the tree stage, clock-tree check
+   * - R3-2
+     - The lane regions reached the template macros' keep-out, so the gate of
+       ``u_tmpl1`` was pushed 176 um from its clock pins by legalization, and
+       ``A_CLK`` reached 0.225 ns of slew at typical against 0.15 ns.
+       ``A_DOUT[14]`` of the same macro drove 66 fF against 64.
+     - serious
+     - The regions stop 13 um short of the keep-out, leaving a strip of rows
+       along the macros' pin edge for their gates, read registers and collars.
+     - sign-off clocks and electrical checks
+   * - R3-3
+     - The repeater spacing of 450 um was wrong for the stated wire (about
+       345 um), and the layout's 880 um trunk has no repeater.
+     - minor
+     - The spacing is 330 um on the estimate's wire. The trunk is routed on
+       Metal4 and Metal5 with a non-default rule, where one sg13g2_buf_16
+       keeps it under the aim; a fixed buffer distance of 330 um doubled the
+       tree and is not given.
+     - sign-off clocks check (clock-pin slew), run ``r2`` in the clock record
+   * - R3-4
+     - The gate table did not add up to the netlist's 1,202 gates, left out
+       the 19 gates on ``ring_clk`` and 13 ring gates on ``clk``, gave 4 to 8
+       flops for a register gate (3 to 5), and the island list missed the
+       status transfer register, pending settings and hold-off counter.
+     - minor
+     - Table, island list and derived rows corrected.
+     - clock-tree check (gate counts by level)
+   * - R3-5
+     - The derivation's rows were said to be held within 20%, but three rows
+       missed by far and the targets file held placeholders.
+     - minor
+     - The check holds the totals, stages and insertion of each clock, and
+       the rows only explain the total. The targets are filled in.
+     - clock-tree check
+   * - R3-6
+     - The tree section did not give the macros' early clock, its amount or
+       its corner.
+     - minor
+     - The 0.7 ns request, built as a shorter branch at slow, and the 0.2 ns
+       that remains at fast are stated, with the macro branch's 8 stages.
+     - sign-off hold at fast (``A_DIN``, ``A_BIST_ADDR``)
+   * - R3-7
+     - The register gate's slope and load were misquoted (6.15 ns per pF,
+       0.2 ns at 29 fF, so five pins and about 100 um of wire).
+     - minor
+     - Numbers corrected, with the wire length at which a leaf buffer is
+       added.
+     - clock-tree check (buffer count)

@@ -321,12 +321,40 @@ the RTL measures each region from its last search read to its record. Refresh
 reads, which fetch the new template after the decision, are not window-row
 reads.
 
-The tracker is ready for the next header ``X = 40 + n * P + 12 * m`` cycles
-after ``t_T`` at the latest, for ``n`` live slots and ``m`` candidates. The
-image pipeline keeps ``in_valid`` low at edges ``t_T + 1`` to ``t_T + X``, and a
-header at ``t_T + X + 1`` or later is accepted. A word that arrives before the
-tracker is ready is refused as early. A word in Busy that follows 256 idle
-cycles counts as a new early frame, since 256 idle cycles end a frame.
+The tracker is ready for the next header at edge ``t_R``. A header sampled at
+``t_R`` or later is accepted, and a word sampled from ``t_T + 1`` to
+``t_R - 1`` is refused as early. A word in Busy that follows 256 idle cycles
+counts as a new early frame, since 256 idle cycles end a frame. ``t_R`` depends
+on the outcome of the candidates and on the template reads, and never lies
+after ``t_T + X + 1`` with ``X = 40 + n * P + 12 * m`` for ``n`` live slots and
+``m`` candidates. The image pipeline therefore keeps ``in_valid`` low at edges
+``t_T + 1`` to ``t_T + X``.
+
+``t_R`` is found edge by edge from the rules below, where a state is the one
+held after an edge:
+
+#. The candidate phase starts at edge ``t_C = t_T + 24 + n * P + 7``. The
+   first candidate is loaded at ``t_C + 1`` and checked after ``t_C + 2``.
+#. A check is decided at the next edge. A rejected candidate is followed at
+   that edge by the load of the next one. An accepted candidate issues a
+   template job at that edge and holds for one cycle before the next load. A
+   candidate that will be accepted stays in its check while three jobs,
+   waiting or issued at the edge of the check, are not yet taken by the
+   engine.
+#. After the last candidate one more load and check end the list.
+#. Each record issues a template job one edge before its record edge, for the
+   template refresh. A job joins the queue at the edge after it is issued.
+#. One template engine takes the jobs in order. When the engine is idle after
+   an edge and a job waits, it takes the job at the next edge and is busy for
+   8 edges when the template's column is a multiple of 8, and for 9 otherwise.
+#. ``t_R`` is the edge that follows the first edge after which the list has
+   ended, no job waits and the engine is idle.
+
+For example, a frame with no live track and no candidate gives
+``t_R = t_T + 35``, and each rejected candidate adds two cycles. With ``n``
+live slots and no candidate, ``t_R`` is ``t_T + 24 + n * P + 11``, or 10 edges
+after the record of the last region if that is later (11 when the record's
+column is not a multiple of 8).
 
 Window fetch
 ~~~~~~~~~~~~
@@ -471,11 +499,12 @@ Clocks and clock gating
      - ``clk`` 7.30 ns, ``ring_clk`` 50 ns
      - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
 
-Gating follows the hierarchy in three levels. The root gate ``u_cg_root`` at
-the clock entry stops all of the core but a small always-on island, which holds
+Gating follows the hierarchy in three levels. The root gate ``u_cg_root``
+stops all of the core but a small always-on island, which holds
 the input capture and delay registers, the reset synchronizers, the settings
 request synchronizer and acknowledge, the settings-wanted flag, the
-``mbist_en`` synchronizer and the root enable. The root gate opens when a word
+``mbist_en`` synchronizer, the root enable, the status transfer register, the
+pending settings and the acknowledge hold-off counter. The root gate opens when a word
 arrives, a transfer is pending, MBIST is selected or work remains, and the
 input delay registers hold the first words until the gated logic runs. Each
 unit has its own gate below the root, and register gates below the unit gates
@@ -485,9 +514,118 @@ template and table macros (open for tracking and MBIST), so that the clock
 tree toward the north and south macros is still during ingest. Each macro has
 its own gate below these, whose output drives both ``A_CLK`` and
 ``A_BIST_CLK``, and ``A_MEN`` is asserted only in a cycle that
-reads or writes, and never while ``scan_en`` is high. Every gate enable comes
-from a flop beside its gate. Every gate is sg13g2_slgcp_1, with its scan enable
-on ``scan_en``.
+reads or writes, and never while ``scan_en`` is high. The enables of the root
+and unit gates come from a flop beside the gate, and those of the other gates
+from logic. Every gate is sg13g2_slgcp_1, with its scan enable on ``scan_en``.
+
+Clock tree
+~~~~~~~~~~
+
+The tree of ``clk`` is built below the gates, which are placed first. Each
+gate is moved to the centroid of the clock pins that it drives, the lowest
+level first, so that a unit gate sees where its register gates ended up and
+the root gate sees its unit gates. The root and unit gates take their enable
+flop along, with the inverter between them. The root gate then sits near the
+middle of the core, and the trunk runs from the north clock pin, about 800 um
+away, down to it. The gate counts, from the netlist after synthesis, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gates
+     - Clock pins driven by each
+   * - root ``u_cg_root``
+     - 1
+     - 7 unit gates
+   * - unit gates
+     - 7
+     - 24 (tables) to 1,074 (tracking), 1,817 in all
+   * - macro, read and collar gates of the 12 macro wrappers
+     - 36
+     - 2, 64 and 13 to 15
+   * - ingest channel and candidate gates
+     - 5
+     - 13 to 48 register gates
+   * - register gates from synthesis, below the unit gates
+     - 1,113
+     - 3 to 5 flops
+   * - always-on delay gate and register gates on ``clk``
+     - 21
+     - 3 to 32 flops
+   * - register gates from synthesis on ``ring_clk``
+     - 19
+     - 3 to 5 flops
+
+The always-on island has 148 flops on ``clk`` outside the root gate.
+
+The tree uses buffers only, so that every clock pin sees the same edge of
+``clk``, and the builder sizes them by load. Its slew aim follows from the
+sign-off limit of 150 ps at a clock pin at the typical corner. The cells' slow
+transitions are about 1.55 times their typical ones, so the tree aims at 0.2
+ns at the slow corner (about 0.13 ns at typical). A register gate, whose
+output transition at slow rises by about 6.2 ns per pF, reaches 0.2 ns at 29
+fF, that is five flop clock pins of 2.75 fF and about 100 um of wire, so a
+gate whose flops need more wire gets one leaf buffer. Repeater spacing follows
+from the wire. On the clock wire of the placement estimate (2.49 ohm and
+0.145 fF per um), a sg13g2_buf_8 whose own output transition at slow is about
+0.12 ns, loaded by eight cells of its kind, reaches 0.2 ns after about 330 um.
+The trunk and the upper branches are routed on Metal4 and Metal5 (0.63 to
+0.68 ohm and 0.09 to 0.17 fF per um), where the same limit lies beyond 800 um,
+so one sg13g2_buf_16 at the pin drives the trunk of about 880 um to the root
+gate. The builder is given no fixed buffer distance: with one of 330 um it
+repeated every branch at that spacing and built twice the buffers. A leaf buffer takes up to 8 sinks, the Liberty
+fanout limit. The sinks of one gate are spread over the gate's unit, 20 to 40
+um apart, and the builder limits a leaf's span, so a leaf takes about five of
+them on average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the tree
+     - Expected buffers
+   * - trunk, the island's 43 clock pins, and the delay that brings the island
+       to the insertion of the gated flops (about 1.5 ns at 0.1 ns a buffer)
+     - 30
+   * - below the root gate: repeaters to the 7 unit gates, and delay for the
+       small units, whose trees are two or three levels shallower
+     - 14
+   * - below the unit gates: 1,817 clock pins at five a leaf and eight a
+       level, with repeaters on the bank and table branches that span the
+       core's height
+     - 420
+   * - below the read gates (12 x 64 flops along a 784 um channel)
+     - 180
+   * - below the collar, channel and candidate gates
+     - 80
+   * - leaf buffers below register gates whose flops need more than 100 um of
+       wire (about one in five)
+     - 225
+   * - total for ``clk``
+     - 950
+
+The longest ordinary path from the clock pin to a flop passes the trunk
+buffer, a buffer at the root, the root gate, a buffer, a unit gate, four levels below it (1,074
+sinks at five a leaf and eight a level), a register gate and its leaf buffer,
+and balancing delay of two or three buffers, so 13 stages. The island's flops
+reach the same insertion through a chain of delay buffers and take up to 15.
+At the slow corner a buffer stage with its fanout and wire takes about 0.19 ns
+and a gate about 0.25 ns (the cells' delay tables at 30 to 100 fF), so the
+insertion delay is about 2.7 ns. The cells' delays at the typical and fast
+corners are about 0.66 and 0.45 of those at slow, which gives 1.8 and 1.2 ns. The 24 macro clock pins
+are asked for 0.7 ns earlier than the flops, which the builder turns into a
+shorter branch of 8 stages and about 2.0 ns at the slow corner. The early edge gives ``A_DIN`` its hold
+at the macro and starts the 5.29 ns read sooner, and at the fast corner the
+branch still arrives about 0.2 ns ahead of the flops. ``ring_clk`` has 70
+flops and 19 register gates on its own tree in the ring. At five a leaf that
+takes 18 leaves and 4 buffers above them, and the 70 flops outside the gates
+get one more buffer each leaf to match the gates' delay, so 38 buffers in all,
+5 stages and about 0.9 ns.
+
+The project's clock-tree check holds the routed layout to the totals, the
+longest path and the insertion delay of each clock, within 20%, and to the
+sign-off's skew limits. The rows above explain the total and are not held
+one by one.
 
 Scan
 ----
@@ -509,7 +647,15 @@ because the macros' Metal2 obstruction reaches 0.025 um from their upper
 edges. The channels open eastward onto the spine, which holds the aligners,
 the window buffer and the input stage, and ``in_*`` enter at the mouth of the
 channel between ``u_wbank4`` and ``u_wbank5``. The array lies east of the
-spine. ``u_tmpl0`` and ``u_tmpl1`` lie along the north edge with their pins
+spine, with its eight lanes side by side in a row under the template macros,
+so that the template row and the operand rows are broadcast along the row on
+the horizontal layers. Each lane has an inclusive placement region of its own,
+145 um wide and 234 um tall, between 1,280 um and 2,440 um from the core's
+west edge. The regions stop 13 um short of the template macros' keep-out,
+so that the macros' gates, read registers and collars keep a strip of rows
+along the pin edge. The placer is free
+elsewhere: it keeps the window buffer between the bank channels and the
+array, and the best-match and duplicate logic toward the record registers. ``u_tmpl0`` and ``u_tmpl1`` lie along the north edge with their pins
 down and the north pins in the gap between them, and ``u_ttab0`` and
 ``u_ttab1`` lie along the south edge with their pins up. Records leave from
 registers at the east edge. Every macro has a 5 um keep-out. Signals use
@@ -551,7 +697,10 @@ Power grid
 ----------
 
 Standard-cell rails are on Metal1. TopMetal1 straps 4 um wide run upright over
-the whole core at a 100 um pitch and reach the rails through via stacks.
+the whole core at a 100 um pitch and reach the rails through via stacks of one
+cut column, so that each stack takes about one upright track of Metal2 and
+Metal4 rather than the strap's width. A stack carries a few microamperes at
+full load, so its resistance of about 9 ohm adds well under 0.1 mV.
 TopMetal2 straps 4 um wide run across the core at about 100 um, VDD and VSS
 46 um apart. Metal5 straps 2 um wide at a 20 um pitch cross every macro and
 meet its Metal4 supply pins. Each rail is fed at five TopMetal2 taps drawn as

@@ -17,11 +17,13 @@ TABLE = RM_IHPSG13_1P_64x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(BANK).lef $(PLATFORM_DIR)/lef/$(TABLE).lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(BANK).gds $(PLATFORM_DIR)/gds/$(TABLE).gds
 export CORNERS = slow fast
+# the SRAM views are the run-time copies that flow.mk writes
+MACRO_LIBS = $(PEBBLE_BUILD)/libs
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(PLATFORM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(TABLE)_slow_1p08V_125C.lib
+  $(MACRO_LIBS)/$(BANK)_slow_1p08V_125C.lib $(MACRO_LIBS)/$(TABLE)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(PLATFORM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib $(PLATFORM_DIR)/lib/$(TABLE)_fast_1p32V_m55C.lib
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(TABLE)_typ_1p20V_25C.lib
+  $(MACRO_LIBS)/$(BANK)_fast_1p32V_m55C.lib $(MACRO_LIBS)/$(TABLE)_fast_1p32V_m55C.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS)/$(BANK)_typ_1p20V_25C.lib $(MACRO_LIBS)/$(TABLE)_typ_1p20V_25C.lib
 
 # floorplan
 export LOAD_ADDITIONAL_FILES = 0
@@ -34,6 +36,11 @@ export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export TAPCELL_TCL = $(FLOW_DIR)rows.tcl
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)supply_pins.tcl
+
+# the lanes' row under the template macros, core coordinates in um
+export ARRAY_LANES = 8
+export ARRAY_X = 1280 2440
+export ARRAY_Y = 990 1224
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -56,12 +63,13 @@ export STAGE_REPORTS = $(PEBBLE_BUILD)/reports
 
 # clock tree
 # The leaves are held to the fanout limit of 8, and CTS_ARGS repeats every setting
-# because it replaces the separate variables.
+# because it replaces the separate variables. No buffer distance is given: with one the
+# builder repeated every branch at that spacing and doubled the tree.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
 export CTS_MACRO_EARLY = 0.7
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TREE_ARGS)
+  $(CTS_TREE_ARGS)
 export PRE_CTS_TCL = $(FLOW_DIR)pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl

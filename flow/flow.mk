@@ -20,18 +20,35 @@ MACRO_GDS := $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(PLATFORM_
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
 
 FLOOR_SCRIPTS := flow/config.mk flow/pins.tcl flow/post_floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
-  flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/tracks.tcl flow/fastroute.tcl
+  flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/tracks.tcl flow/fastroute.tcl flow/regions.tcl
 PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/report_place.tcl
-CTS_SCRIPTS := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/report_timing.tcl
+CTS_SCRIPTS := flow/config.mk flow/pre_cts.tcl flow/place_gates.tcl flow/post_cts.tcl flow/report_timing.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/post_grt.tcl flow/report_timing.tcl
 FINAL_SCRIPTS := flow/config.mk
 ECO_SCRIPTS := flow/config.mk flow/eco.tcl flow/report_timing.tcl
 FINAL := $(FLOW_BUILD)/final
 GDS_RUN ?= $(or $(PYTHON_EXE),python3)
 
-ORFS = taskset -c 0-7 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# runs repeat exactly at a fixed thread count
+FLOW_CPUS ?= 0-7
+FLOW_THREADS ?= 8
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_ROOT)/$(FLOW_BUILD)/orfs \
-  PEBBLE_BUILD=$(FLOW_ROOT)/$(FLOW_BUILD) NUM_CORES=8
+  PEBBLE_BUILD=$(FLOW_ROOT)/$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS)
+
+# The SRAM views give the read data's capacitance limit as "6.4e-14" in a library whose unit
+# is the picofarad, so the layout tool reads a limit of zero, which no repair can meet, and
+# leaves the read nets unrepaired. Sign-off reads it as 64 fF. The flow therefore reads
+# copies of the views with the limit written in picofarads.
+FLOW_LIBS := $(FLOW_BUILD)/libs
+MACRO_VIEWS := $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,\
+  $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(FLOW_LIBS)/$(macro)_$(corner).lib))
+
+$(FLOW_LIBS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14" *;/max_capacitance : 0.064 ;/' $< > $@.part
+	test $$(grep -c 'max_capacitance : 0.064 ;' $@.part) -eq 1
+	mv $@.part $@
 
 FLOOR_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STAGES := 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_5_place_dp
@@ -85,8 +102,8 @@ else
 endif
 	cat $(FLOW_BUILD)/outline.txt
 
-$(STAMPS)/floorplan.sum: $(NETLIST) $(FLOW_BUILD)/outline.mk FORCE
-	python3 flow/stamp.py $@ $(NETLIST) $(FLOW_BUILD)/outline.mk $(FLOOR_SCRIPTS) $(SDC_FILES) tools/tools.mk
+$(STAMPS)/floorplan.sum: $(NETLIST) $(FLOW_BUILD)/outline.mk $(MACRO_VIEWS) FORCE
+	python3 flow/stamp.py $@ $(NETLIST) $(FLOW_BUILD)/outline.mk $(MACRO_VIEWS) $(FLOOR_SCRIPTS) $(SDC_FILES) tools/tools.mk
 
 $(DEFS)/2_4_floorplan_pdn.def: $(STAMPS)/floorplan.sum $(FLOW_BUILD)/outline.mk
 	mkdir -p $(RESULTS)

@@ -24,7 +24,10 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 100.0 -spacing 46.0 -offset 25.0
 add_pdn_stripe -grid core -layer TopMetal2 -width $top_width -pitch $top_pitch \
   -spacing [expr {$top_pitch / 2 - $top_width}] -offset $top_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The rail-to-strap stacks are held to one cut column. Stacks as wide as the 4 um strap took
+# most of the upright tracks of Metal2 and Metal4 in every gcell column under a strap, where
+# global routing then overflowed.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 1
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 set memories {}

@@ -1,3 +1,5 @@
+source [file dirname [file normalize [info script]]]/place_gates.tcl
+
 # The SRAM clocks are built early by CTS_MACRO_EARLY. A_DIN needs up to 1.05 ns of hold
 # at the slow corner, and the early edge also starts the 5.29 ns read sooner.
 set early $::env(CTS_MACRO_EARLY)

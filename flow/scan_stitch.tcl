@@ -81,6 +81,8 @@ proc buffered_input {port} {
   set box [$bterm getBBox]
   $port_buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $port_buffer setPlacementStatus PLACED
+  # repairs remove buffers that they did not insert themselves unless told not to
+  $port_buffer setDoNotTouch 1
   return $inner
 }
 

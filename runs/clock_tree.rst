@@ -1,0 +1,154 @@
+Clock tree
+==========
+
+At freeze the tree of ``clk`` had 4,841 cells, 4,006 of them inverters, 25 to
+35 stages from the pin to a register and 3.22 ns of insertion at the slow
+corner. It drew 19.9 of the 59.2 mW of the full-load tracking window. The
+specification (Clocks and clock gating, Clock tree) now derives the tree from
+the gate structure, the slew limit and the wire, and the project's clock-tree
+check holds the routed layout to its totals.
+
+Causes
+------
+
+The tree stage's log at freeze gave the first two causes::
+
+   clock_tree_synthesis ... -distance_between_buffers 160 ...
+   Clock net "clk": 6898 sinks, 4841 clock buffers, path depth 25 - 35
+
+A buffer distance of 160 um, close to the builder's least, repeated every
+branch of a 2.7 mm core, and the builder paired inverters below every one of
+the 1,152 register gates that synthesis had inferred, because a register gate
+(sg13g2_slgcp_1, the kit's only size) with its flops missed the slew aim. The
+gates themselves stood where the placer had left them: the root gate and all
+unit gates in the south, about 1.1 mm from the clock pin on the north edge,
+and many register gates 100 um from their flops, so each gate level was bridged
+by repeaters of its own.
+
+Trials of the tree alone, on the placement of the freeze netlist (cells of
+the tree, including ``ring_clk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change from freeze
+     - Cells
+     - Stages
+     - Latency at slow (ns, builder's estimate)
+   * - A
+     - no buffer distance
+     - 4,262
+     - 10 to 19
+     - 1.46 to 2.38
+   * - B
+     - A, buffers only
+     - 1,882
+     - 8 to 17
+     - 1.62 to 2.52
+   * - C
+     - B, register gates as leaves of the tree
+     - 939
+     - 6 to 33
+     - 3.35 to 4.49 (1.5 ns slew at gates far from their flops)
+   * - E
+     - B, gates placed at the centroid of their loads first
+     - 1,877
+     - 8 to 16
+     - 1.62 to 2.46
+   * - G
+     - E, slew aim 0.2 ns at slow
+     - 918
+     - 7 to 15
+     - 1.44 to 2.52
+   * - H
+     - G, skew bound 0.3 ns
+     - 970
+     - 9 to 13
+     - 2.17 to 2.52
+
+Fixes
+-----
+
+- Every clock gate is moved to the centroid of its clock pins before the tree
+  is built, lowest level first, and the root and unit gates take their enable
+  flops along (``flow/place_gates.tcl``).
+- The tree uses buffers only and aims at 0.2 ns of clock slew at slow, which
+  keeps a register gate's own flops unbuffered where they lie within about
+  100 um of wire.
+- No buffer distance is given. A distance of 330 um, derived from the
+  estimate's wire, built 2,064 cells and 15 to 23 stages (run ``r2``).
+- No skew bound is given. On the placement of run ``r3`` a bound of 0.3 ns
+  made the builder put a buffer below 1,134 of the 1,152 register gates (2,056
+  cells); the same placement without the bound gave 1,007 (tree trials K and
+  L). Sign-off bounds the skew of the port registers instead, and the check
+  holds both skews below their limits.
+
+Results
+-------
+
+Figures of the project's clock-tree check (nominal arrivals, one extraction,
+each corner in a session of its own); freeze from the freeze layout, the rest
+from the routed layouts of the runs named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``clk``)
+     - Freeze
+     - r5
+     - RELEASE_RUN
+     - Target
+   * - buffers (and inverters)
+     - 4,841
+     - 1,065
+     - R6_BUF
+     - 950
+   * - stages
+     - 25 to 35
+     - 8 to 14
+     - R6_STAGES
+     - 8 to 15
+   * - insertion at slow (ns)
+     - 2.37 to 3.22
+     - 1.92 to 2.83
+     - R6_INS_SLOW
+     - 2.0 to 2.7
+   * - insertion at typical (ns)
+     - 1.52 to 2.06
+     - 1.26 to 1.88
+     - R6_INS_TYP
+     - 1.3 to 1.8
+   * - insertion at fast (ns)
+     - 1.04 to 1.41
+     - 0.86 to 1.30
+     - R6_INS_FAST
+     - 0.9 to 1.2
+   * - skew over all flops, slow (ns)
+     - 0.219
+     - 0.350
+     - R6_SKEW
+     - at most 0.5
+   * - skew over port registers, slow (ns)
+     - 0.097
+     - 0.157
+     - R6_PSKEW
+     - at most 0.3
+
+Run r5 missed its typical and fast insertion targets by 21% and 24% in the
+first version of the targets, which scaled the slow figure by the freeze
+tree's ratios and took 0.15 ns for a buffer stage. The derivation now takes
+0.19 ns a buffer stage from the delay tables and the Liberty's own corner
+ratios (0.66 and 0.45), and the targets were set from it before run r6. The
+``ring_clk`` derivation missed its buffer count by a factor of two (41
+against 18) because it left out the delay that matches the ring's ungated
+flops to its register gates, and was corrected the same way.
+
+Clock-tree power by workload is in the power record.
+
+Unchecked
+---------
+
+The check reads nominal arrivals on one extraction, so its skews differ
+slightly from the sign-off's derated figures. The macros' ``A_BIST_CLK`` pins
+have no clock role in the macros' Liberty and get no arrival.

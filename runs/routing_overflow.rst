@@ -1,0 +1,77 @@
+Routing overflow
+================
+
+At freeze the global router left 413 overflowing tracks, and detailed routing
+was started anyway. The record of that run blamed the upright stack of lanes.
+The lanes now sit in a row under the template macros (runs ``run1`` and
+later), which moved the array's broadcasts onto the horizontal layers, yet the
+overflow stayed near 200. Every run below starts from the netlist of the
+current RTL, or from the freeze netlist where it says so, and is judged at
+global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow
+     - WNS at global route (ns)
+   * - freeze
+     - lanes stacked upright east of the window
+     - 413
+     - n/a
+   * - t1 (freeze netlist)
+     - lanes in a row under the template macros, gates placed and tree rebuilt
+     - 206
+     - +0.358
+   * - t2 (freeze netlist)
+     - t1 with the window held to a wide band below the lanes
+     - over 60,000 when stopped
+     - n/a
+   * - t3 (freeze netlist)
+     - t1 with the placer swelling cells to 85% of routing capacity
+     - 220
+     - +0.734
+   * - run1
+     - t1 on the current RTL
+     - 198
+     - +0.697
+   * - r4
+     - run1 with the rail-to-strap stacks held to two cut columns
+     - 55
+     - n/a
+   * - r5
+     - one cut column, and data nets held to 0.75 ns
+     - 47
+     - +0.391
+   * - r6
+     - r5 with the upright layers' reserves at 0.20 (Metal2) and 0.05 (Metal4)
+     - R6_OVERFLOW
+     - R6_WNS
+
+The cause showed in the congestion report of run1. Of its 254 upright
+markers, 214 lay within 20 um of the x positions 35 and 85 um modulo 100 um,
+that is under the TopMetal1 straps::
+
+   x modulo 100 um   20-29  30-39  70-79  80-89   all others
+   markers              44     67     29     74       40
+
+Each strap reached the Metal1 rails through via stacks as wide as the strap,
+4 um, at every rail of its net. The landing pads on Metal2 to Metal5 took most
+of the upright tracks in every 7.2 um gcell column under a strap, so the
+router saw a wall of blocked columns every 50 um while the real tracks
+elsewhere were free. Holding each stack to one cut column frees all but about
+one track (r4, r5), and the drop that the stacks add is negligible at a few
+microamperes each. Swelling the window's cells (t3) and holding the window to
+a wide band (t2) attacked the density and the shape of the window instead,
+and made the clock tree and the wire length worse without reducing overflow.
+
+What remained after r5 were 47 tracks in the middle of the window unit, where
+the row gather of the window buffer (``slot_data`` and its selection cells)
+crosses the core upright. Metal4 carries no cell pins, so its reserve only
+covers via landings, and it was cut from 0.10 to 0.05, with Metal2 from 0.25
+to 0.20 (r6). A global route alone on the tree of r5 gave 47, 18 and 12
+tracks for the old reserves, Metal4 at 0.05, and both changes.
+
+The placement picture with the router's congestion markers is
+``doc/pebble_trk_congestion.png``.

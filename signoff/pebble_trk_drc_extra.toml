@@ -1,0 +1,26 @@
+# The kit's extra DRC rules and density rules on the routed layout, for a run of the drc
+# check alone: signoff run signoff/pebble_trk_drc_extra.toml --only drc --out build/drc_extra
+include = "signoff/pebble_trk.limits.toml"
+name = "pebble_trk"
+design = "design.json"
+patience = 3
+
+[vars]
+flow = "build/flow"
+
+[files]
+synth = "$flow/synth/pebble_trk.v"
+def = "$flow/def/6_final.def"
+gds = "$flow/final/pebble_trk.gds"
+
+[decks]
+extra_rules = true
+density = true
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
