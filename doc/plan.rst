@@ -618,9 +618,11 @@ shorter branch of 8 stages and about 2.0 ns at the slow corner. The early edge g
 at the macro and starts the 5.29 ns read sooner, and at the fast corner the
 branch still arrives about 0.2 ns ahead of the flops. ``ring_clk`` has 70
 flops and 19 register gates on its own tree in the ring. At five a leaf that
-takes 18 leaves and 4 buffers above them, and the 70 flops outside the gates
-get one more buffer each leaf to match the gates' delay, so 38 buffers in all,
-5 stages and about 0.9 ns.
+takes 18 leaves, 3 buffers above them and one at the pin, and a few buffers
+match the ungated flops to the gates' delay, so about 28 buffers, 5 stages
+and 0.95 ns at slow. The ring's buffers drive light loads, where the fast
+corner's delays are about 0.49 of the slow ones rather than 0.45, so its
+insertion is about 0.63 ns at typical and 0.47 ns at fast.
 
 The project's clock-tree check holds the routed layout to the totals, the
 longest path and the insertion delay of each clock, within 20%, and to the
