@@ -759,4 +759,4 @@ the limit of 55%. No macro is enabled in idle.
 
 The static drop is taken from the tracking phase of the full-load run alone,
 because tracking draws over twice the frame's average current and lasts about
-15 us, which is static for the grid. The power ratios use whole frames.
+23 us (3,072 cycles), which is static for the grid. The power ratios use whole frames.

@@ -46,8 +46,12 @@ global routing.
      - +0.391
    * - r6
      - r5 with the upright layers' reserves at 0.20 (Metal2) and 0.05 (Metal4)
-     - R6_OVERFLOW
-     - R6_WNS
+     - 2
+     - +0.319
+   * - r7
+     - r6 with the SRAM read nets repaired (timing record)
+     - 5
+     - +0.440
 
 The cause showed in the congestion report of run1. Of its 254 upright
 markers, 214 lay within 20 um of the x positions 35 and 85 um modulo 100 um,
@@ -73,5 +77,15 @@ covers via landings, and it was cut from 0.10 to 0.05, with Metal2 from 0.25
 to 0.20 (r6). A global route alone on the tree of r5 gave 47, 18 and 12
 tracks for the old reserves, Metal4 at 0.05, and both changes.
 
+Run r7, the layout that the rest of the closure work uses, ends global
+routing with 5 tracks over the adjusted capacity on 5 gcell edges, and 2
+after the repair that follows. Four of the five lie at the mouth of the
+channel between ``u_wbank2`` and ``u_wbank3``, where the bank's pins, its
+read and collar registers and the spine meet beside the macro's keep-out; the
+fifth is in the window unit. The router reports free tracks on every one of
+them, so they use part of the reserve only, and detailed routing ended with
+no violation. The target of no overflow at global routing is missed by these
+five tracks, and the item stays open.
+
 The placement picture with the router's congestion markers is
-``doc/pebble_trk_congestion.png``.
+``doc/pebble_trk_congestion.png`` (run r7).

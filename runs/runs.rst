@@ -110,4 +110,68 @@ buffers.
      - 0
      - 1,923,654
      - timing_freeze.rst, power.rst, signoff_freeze.rst
+   * - t1 (freeze netlist)
+     - lanes in a row, gates placed, buffer-only tree
+     - global route
+     - +0.358
+     - 0
+     - +0.101
+     - 206
+     - n/a
+     - 1,889,525
+     - clock_tree.rst, routing_overflow.rst
 
+   * - t3 (freeze netlist)
+     - t1, cells swollen to 85% of routing capacity
+     - global route
+     - +0.734
+     - 0
+     - +0.090
+     - 220
+     - n/a
+     - 1,904,489
+     - routing_overflow.rst
+
+   * - run1
+     - eight-entry pass tables (38,032 cells), t1
+     - GDS, then sign-off timing
+     - +0.697 (flow), -0.030 (sign-off)
+     - 0
+     - +0.097 (flow), +0.070 (sign-off)
+     - 198
+     - 0
+     - n/a
+     - routing_overflow.rst, timing_closure.rst
+
+   * - r5
+     - run1, one-column grid stacks, data nets at 0.75 ns
+     - GDS
+     - +0.391
+     - 0
+     - +0.100
+     - 47
+     - 0
+     - n/a
+     - routing_overflow.rst, clock_tree.rst
+
+   * - r6
+     - r5, Metal2 and Metal4 reserves 0.20 and 0.05
+     - GDS, then sign-off timing
+     - +0.319 (flow), slack pass (sign-off)
+     - 0
+     - +0.102
+     - 2
+     - 0
+     - 1,949,397
+     - routing_overflow.rst, timing_closure.rst
+
+   * - r7
+     - r6, SRAM read nets repaired
+     - GDS, then sign-off timing
+     - +0.440 (flow), +0.426 (sign-off)
+     - 0
+     - +0.101 (flow), +0.073 (sign-off)
+     - 5
+     - 0
+     - 1,951,862
+     - routing_overflow.rst, timing_closure.rst, clock_tree.rst

@@ -1,0 +1,93 @@
+Timing margin
+=============
+
+At freeze the sign-off gave +0.039 ns of setup slack at the slow corner in
+``func`` and ``mbist`` and +0.065 ns of hold slack at the fast corner. The
+worst paths were read again after the clock tree and the row of lanes, on the
+sign-off timing of run r7 (``signoff run --only slack,clocks,electrical``, the
+layout of commit 80d6e97).
+
+Setup at the slow corner (``func``; ``mbist`` is the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Freeze path
+     - Slack (ns)
+     - r7 path
+     - Slack (ns)
+   * - ``u_predict.phase[5]`` to ``u_window.sel_rows[57]``
+     - +0.039
+     - ``u_window.sel_rows[153]`` to ``u_corr.g_lane[7].u_lane.row_sum[2]``
+     - +0.426
+   * - ``u_predict.phase[3]`` to ``u_window.sel_rows[146]``
+     - +0.084
+     - ``u_predict.cur_row[2]`` to the enable of ``u_window.clockgate$_459``
+     - +0.442
+   * - ``u_wbank7.dout[19]`` to ``u_window.tw_data[51]``
+     - +0.269
+     - ``u_window.sel_rows[153]`` to ``u_corr.g_lane[6].u_lane.row_sum[4]``
+     - +0.474
+
+Hold at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Freeze path
+     - Slack (ns)
+     - r7 path
+     - Slack (ns)
+   * - ``u_wbank0.bist_data_q`` to the macro's BIST data
+     - +0.066
+     - ``u_wbank6.bist_addr_q[3]`` to the macro's BIST address
+     - +0.073
+   * - ``in_data[10]`` to ``u_clkctl.in_cap_data[10]``
+     - +0.073
+     - ``u_tmpl1.bist_data_q`` to the macro's BIST data
+     - +0.080
+   * - ``u_ingest.g_chan[1].chan_data[63]`` to ``u_wbank2`` write data
+     - +0.078
+     - ``u_ring.dirty`` to ``u_ring.chain[9]`` (``ring_clk``)
+     - +0.136
+
+The setup paths at freeze ran from the predictor's phase counter, in the
+south, to the window's selected rows and to the template write data, through
+clock arrivals that differed by up to 0.8 ns across the 25 to 35 stages of
+the old tree. With the tree's insertion at 2.7 ns and both ends of those paths
+on the same few branches, they now have over 2 ns of slack. The worst setup
+path is now the operand row into a lane's row sum, from the window's selected
+rows below the lanes into the lane row, with 0.43 ns in hand.
+
+Two causes were fixed on the way (runs r1 and r6 of the routing record). In r1
+a template write-data path missed by 0.030 ns: a weak cell drove 121 fF at
+1.6 ns of slew, and the path lost 0.5 ns between the flow's nominal
+extraction and the sign-off's slow corner. Data nets are now held to 0.75 ns
+of transition in the flow's constraints. In r6 the sign-off found 202 SRAM
+read-data pins driving up to 163 fF against their 64 fF limit; the views state
+the limit as ``"6.4e-14"`` in a picofarad library, which the flow read as
+zero and could not repair, and the flow now reads copies of the views with
+the limit in picofarads.
+
+The worst hold paths are into the SRAMs' BIST pins, which need up to 0.35 ns
+of hold against a clock that the tree brings 0.2 ns early at the fast corner.
+They are closed by hold buffers with about 0.07 ns in hand, close to the
+flow's hold margin of 0.1 ns. No exception was added.
+
+Slack is positive in every mode at all three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow / typical / fast (ns)
+     - Hold slow / typical / fast (ns)
+   * - ``func``, ``mbist``
+     - +0.426 / +2.455 / +2.850
+     - +0.201 / +0.134 / +0.073
+   * - ``shift``
+     - +14.79 / +16.77 / +17.89
+     - +0.233 / +0.169 / +0.095
+
+Unchecked: the hold margin at the SRAM BIST pins was not widened; a larger
+flow margin there would cost hold buffers on every BIST pin for 0.03 ns.
