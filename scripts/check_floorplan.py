@@ -335,16 +335,19 @@ def main():
             net = pin_net.get((flop, "Q"))
         ends = False
         if order and net is not None:
-            end_net = net
+            # port buffers, and the gate that holds scan_out low while scan_en is low; the last
+            # flop's output also feeds logic through repair buffers, so every branch is followed
+            frontier = [net]
             for _ in range(4):
-                if any(i == "PIN" and p == f"scan_out[{chain}]" for i, p in design["nets"].get(end_net, [])):
+                if any(i == "PIN" and p == f"scan_out[{chain}]"
+                       for end_net in frontier for i, p in design["nets"].get(end_net, [])):
                     ends = True
                     break
-                # port buffers, and the gate that holds scan_out low while scan_en is low
-                buffers = [i for i, p in loads.get(end_net, []) if p == "A" and re.match(r"sg13g2_(buf|and2)", components[i][0])]
-                if not buffers:
+                frontier = [pin_net.get((i, "X")) for end_net in frontier for i, p in loads.get(end_net, [])
+                            if p == "A" and re.match(r"sg13g2_(buf|and2)", components[i][0])]
+                frontier = [end_net for end_net in frontier if end_net is not None]
+                if not frontier:
                     break
-                end_net = pin_net.get((buffers[0], "X"))
         check(bool(order) and ends, f"scan chain {chain}: scan_in[{chain}] to scan_out[{chain}] through {len(order)} flops")
         if not order:
             continue
