@@ -699,10 +699,12 @@ Power grid
 ----------
 
 Standard-cell rails are on Metal1. TopMetal1 straps 4 um wide run upright over
-the whole core at a 100 um pitch and reach the rails through via stacks of one
-cut column, so that each stack takes about one upright track of Metal2 and
-Metal4 rather than the strap's width. A stack carries a few microamperes at
-full load, so its resistance of about 9 ohm adds well under 0.1 mV.
+the whole core at a 100 um pitch and reach the rails through via stacks of two
+cut columns, so that each stack takes about two upright tracks of Metal2 and
+Metal4 rather than the strap's width. The kit gives 20 ohm for each cut of
+Via1 to Via4, so the stacks, not the straps, set most of the drop: a routed
+layout gave 0.58% with stacks as wide as the strap, 1.15% with three columns,
+1.36% with two and 2.0% with one.
 TopMetal2 straps 4 um wide run across the core at about 100 um, VDD and VSS
 46 um apart. Metal5 straps 2 um wide at a 20 um pitch cross every macro and
 meet its Metal4 supply pins. Each rail is fed at five TopMetal2 taps drawn as
@@ -715,9 +717,10 @@ The drop is linear in current, so the limit is 1.6% (19.2 mV) at the
 full-load workload. A resistor network of the strap crossings, fed only at the
 taps and loaded evenly at 60 mW, gave 3.5 mV with 4 um straps at a 100 um
 pitch on both top layers, against 7.0 mV with 2 um straps. The 4 um straps
-leave a factor of five for the power estimate and the model's simplifications,
-and stay below the 5 um width at which the kit's TopMetal2 spacing rule TM2.bR
-applies. The Metal1 rails between TopMetal1 straps add under 0.1 mV.
+stay below the 5 um width at which the kit's TopMetal2 spacing rule TM2.bR
+applies. The two-column stacks take most of the rest of the budget, which
+was traded for routing room over the upright layers (Routing overflow run
+record). The Metal1 rails between TopMetal1 straps add under 0.1 mV.
 
 The drop is judged on the tracking phase of the full-load run, which draws
 the most current. The block's share of the chip's drop limit is this 1.6% at

@@ -35,6 +35,7 @@ export MACRO_HALO = 5.0
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export TAPCELL_TCL = $(FLOW_DIR)rows.tcl
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
+export PDN_STACK_COLUMNS ?= 2
 export POST_PDN_TCL = $(FLOW_DIR)supply_pins.tcl
 
 # the lanes' row under the template macros, core coordinates in um

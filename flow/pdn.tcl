@@ -24,10 +24,12 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 100.0 -spacing 46.0 -offset 25.0
 add_pdn_stripe -grid core -layer TopMetal2 -width $top_width -pitch $top_pitch \
   -spacing [expr {$top_pitch / 2 - $top_width}] -offset $top_offset
-# The rail-to-strap stacks are held to one cut column. Stacks as wide as the 4 um strap took
-# most of the upright tracks of Metal2 and Metal4 in every gcell column under a strap, where
-# global routing then overflowed.
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 1
+# The rail-to-strap stacks are held to a few cut columns (PDN_STACK_COLUMNS). Stacks as wide
+# as the 4 um strap took most of the upright tracks of Metal2 and Metal4 in every gcell column
+# under a strap, where global routing then overflowed. At 20 ohm a cut, one column raised the
+# static drop from 0.58% to 2.0%, two gave 1.36% and three 1.15%, against 5 and 20 tracks of
+# global-route overflow.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(PDN_STACK_COLUMNS)
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 set memories {}

@@ -52,6 +52,14 @@ global routing.
      - r6 with the SRAM read nets repaired (timing record)
      - 5
      - +0.440
+   * - c3 (7 threads)
+     - r7 with three cut columns in the stacks
+     - 20
+     - +0.739
+   * - c2 (7 threads)
+     - r7 with two cut columns in the stacks
+     - 5
+     - +0.811
 
 The cause showed in the congestion report of run1. Of its 254 upright
 markers, 214 lay within 20 um of the x positions 35 and 85 um modulo 100 um,
@@ -77,7 +85,41 @@ covers via landings, and it was cut from 0.10 to 0.05, with Metal2 from 0.25
 to 0.20 (r6). A global route alone on the tree of r5 gave 47, 18 and 12
 tracks for the old reserves, Metal4 at 0.05, and both changes.
 
-Run r7, the layout that the rest of the closure work uses, ends global
+The one-column stacks cost more drop than estimated. The clean-checkout
+sign-off of r7's settings failed its drop check at 1.80% (VDD) and 2.01%
+(VSS) against 1.6%, with the worst points in the lane row::
+
+   fail drop/VDD: 1.7955 % (at most 1.6), 21.5 mV at rebuffer26101 (1733.26, 986.088)
+   fail drop/VSS: 2.0061 % (at most 1.6), 24.1 mV at rebuffer10154 (1775.22, 990.054)
+
+The sign-off takes the kit's 20 ohm for each cut of Via1 to Via4, so a single
+column of cuts is a stack of about 84 ohm, where the estimate had used 2 ohm
+a cut. Two further layouts with two and three columns gave, in sign-off's
+drop check alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stack columns
+     - Drop (worst rail)
+     - Overflow at global route
+   * - strap width (freeze)
+     - 0.58%
+     - 413 (with the other causes)
+   * - 3 (c3)
+     - 1.15%
+     - 20
+   * - 2 (c2)
+     - 1.36%
+     - 5
+   * - 1 (r7)
+     - 2.01%
+     - 5
+
+Two columns keep the drop within its limit with 0.24 points to spare and
+leave the overflow where it was with one, so the flow uses two.
+
+Run r7, the layout that the timing record uses, ends global
 routing with 5 tracks over the adjusted capacity on 5 gcell edges, and 2
 after the repair that follows. Four of the five lie at the mouth of the
 channel between ``u_wbank2`` and ``u_wbank3``, where the bank's pins, its
