@@ -150,7 +150,16 @@ corner ratio at its light loads. Run r7 meets every one of the 30 targets
 (``make checks CHECKS_STAGE=final``, ``check-clock-tree``); its ``ring_clk``
 has 27 buffers, 5 to 6 stages and 0.93 to 0.99 ns at slow.
 
-Clock-tree power by workload is in the power record.
+The clean-checkout layout of commit 326eddb (run ``release``), with the
+two-column grid stacks, meets all 30 targets too: ``clk`` has 1,009 buffers,
+9 to 17 stages, 1.73 to 2.72 ns of insertion at slow, 1.15 to 1.79 ns at
+typical and 0.80 to 1.24 ns at fast, and a skew of 0.352 ns over all flops
+and 0.230 ns over the port registers at slow; ``ring_clk`` has 29 buffers, 5
+stages and 0.86 to 0.91 ns at slow.
+
+Clock-tree power by workload is in the power record: at full load the tree
+draws 8.15 mW of 29.61 mW over whole frames, against 10.70 of 31.01 mW at
+freeze.
 
 Unchecked
 ---------

@@ -287,3 +287,125 @@ Not checked
 Slow and fast corners were not run for power, and the SRAMs' power rests on
 their typical Liberty alone. The ring clock runs in every workload at 20 MHz,
 and the shift and MBIST modes have no power figure.
+
+Release layout
+--------------
+
+The same checks on the layout of the clean-checkout ``make signoff`` of
+commit 326eddb (run ``release``), typical corner, extracted parasitics,
+whole frames of 7,211 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Clock tree (mW)
+     - Other cells (mW)
+     - Macros (mW)
+     - Total (mW)
+     - Cells of full load
+     - Limit
+   * - Full
+     - 8.148
+     - 20.313
+     - 1.149
+     - 29.610
+     - 100%
+     -
+   * - Quarter
+     - 3.512
+     - 7.492
+     - 0.629
+     - 11.633
+     - 38.7%
+     - 40%
+   * - Idle
+     - 0.676
+     - 0.427
+     - 0.002
+     - 1.105
+     - 3.9%
+     - 15%
+
+Against the freeze layout the clock tree draws 8.15 mW instead of 10.70 mW
+at full load, 3.51 instead of 4.62 at quarter load and 0.68 instead of 0.96 in
+idle. Macro enable-cycles are unchanged: 6,556 at full load, 3,176 at quarter
+load (48.4%, limit 55%) and 0 in idle.
+
+Per unit (mW; the clock tree and repair buffers carry no unit prefix and sit
+in the top row):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Full: clock tree
+     - Full: other cells
+     - Full: macros
+     - Full: total
+     - Quarter
+     - Idle
+   * - (top)
+     - 6.247
+     - 6.272
+     - 0
+     - 12.519
+     - 5.137
+     - 0.771
+   * - ``u_corr``
+     - 0.721
+     - 6.872
+     - 0
+     - 7.594
+     - 1.957
+     - 0.002
+   * - ``u_window``
+     - 0.626
+     - 3.925
+     - 0
+     - 4.551
+     - 1.287
+     - 0.003
+   * - ``u_ingest``
+     - 0.179
+     - 1.397
+     - 0
+     - 1.576
+     - 1.427
+     - 0.001
+   * - ``u_wbank*``
+     - 0.060
+     - 0.496
+     - 0.962
+     - 1.518
+     - 0.860
+     - 0.002
+   * - ``u_clkctl``
+     - 0.080
+     - 0.478
+     - 0
+     - 0.559
+     - 0.537
+     - 0.190
+   * - others
+     - 0.235
+     - 0.873
+     - 0.187
+     - 1.293
+     - 0.428
+     - 0.136
+
+The sign-off's own power check on this layout gives 57.30 mW over the
+full-load tracking window (194,965 to 217,682 ns) at the typical corner, of
+which 15.14 mW is the clock network and 1.77 mW the macros (59.79 mW at
+freeze). The project's whole-frame figure is the lower one because the frame
+holds the ingest and idle stretches as well as tracking.
+
+Quarter load keeps 1.3 points of margin, under the two points asked for. The
+per-unit table shows where it goes: ingest costs the same at both loads
+(``u_ingest`` 1.43 of 1.58 mW, the bank wrappers 0.86 of 1.52 mW), and the
+top row, which holds the clock tree's trunk and unit branches, keeps 41% of
+its full-load power at quarter load. The next step is a per-phase split of the
+top row's clock power into ingest and tracking, and gating of the tree's
+upper branches during ingest where it shows. That was not done; the item is
+open.

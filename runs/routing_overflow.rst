@@ -60,6 +60,10 @@ global routing.
      - r7 with two cut columns in the stacks
      - 5
      - +0.811
+   * - release (commit 326eddb)
+     - c2 at 8 threads, from a clean checkout
+     - 5 (4 after repair)
+     - +0.811
 
 The cause showed in the congestion report of run1. Of its 254 upright
 markers, 214 lay within 20 um of the x positions 35 and 85 um modulo 100 um,

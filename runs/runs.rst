@@ -175,3 +175,26 @@ buffers.
      - 0
      - 1,951,862
      - routing_overflow.rst, timing_closure.rst, clock_tree.rst
+
+   * - c2, c3 (7 threads)
+     - r7 with two and three cut columns in the grid stacks
+     - GDS, then sign-off drop
+     - +0.811, +0.739
+     - 0
+     - n/a
+     - 5, 20
+     - 0
+     - n/a
+     - routing_overflow.rst
+
+
+   * - release (commit 326eddb)
+     - c2 at 8 threads, clean checkout, make signoff
+     - sign-off, own checks
+     - +0.811 (flow), +0.789 (sign-off)
+     - 0
+     - +0.040 (sign-off, fast)
+     - 5
+     - 0
+     - 914,463 (cells, sign-off)
+     - signoff_release.rst, clock_tree.rst, power.rst

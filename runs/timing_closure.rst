@@ -91,3 +91,32 @@ Slack is positive in every mode at all three corners:
 
 Unchecked: the hold margin at the SRAM BIST pins was not widened; a larger
 flow margin there would cost hold buffers on every BIST pin for 0.03 ns.
+
+Release layout
+--------------
+
+The two-column grid stacks (routing record) changed the placement, and the
+clean-checkout sign-off of commit 326eddb gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow / typical / fast (ns)
+     - Hold slow / typical / fast (ns)
+   * - ``func``, ``mbist``
+     - +0.789 / +2.333 / +2.748
+     - +0.125 / +0.079 / +0.040
+   * - ``shift``
+     - +15.76 / +17.35 / +18.26
+     - +0.252 / +0.159 / +0.078
+
+The worst setup path is again the predictor's phase into the window's
+selected rows (``u_predict.phase[4]`` to ``u_window.sel_rows[159]``,
++0.789 ns). The worst hold paths are the ingest write data into the banks'
+``A_DIN`` at the fast corner (``u_ingest.g_chan[2].chan_data[42]`` to
+``u_wbank4``, +0.040 ns), against the macros' early clock. They are held by
+hold buffers to the flow's margin of 0.1 ns, of which sign-off sees 0.04 ns
+with its own extraction. The hold margin is thinner than at freeze (+0.065 ns)
+and was not widened: a larger flow margin costs hold buffers on every bank
+data pin, and it is listed as a weakness in the README.
