@@ -126,11 +126,12 @@ back), and the views of the test modes, which are not written.
 Views of the release layout
 ---------------------------
 
-``make handoff`` and ``make handoff-check`` were run again on the layout of
-the clean-checkout sign-off (commit 06d3c06) into ``build/handoff``. Each view
-read back with the same single warning as before (no LEF in the timing
-session, and ``scan_out`` without arcs under the test top). The netlist with
-each corner's SPEF and the functional SDC timed as follows:
+``make handoff`` and ``make handoff-check`` were run again on the release
+layout (commit 326eddb) into ``build/handoff``. Each view read back with the
+same single warning as before (no LEF in the timing session, and ``scan_out``
+without arcs under the test top), and the check found no driving cell or load
+in the view constraints. The netlist with each corner's SPEF and the
+functional SDC timed as follows:
 
 .. list-table::
    :header-rows: 1
@@ -140,15 +141,15 @@ each corner's SPEF and the functional SDC timed as follows:
      - Worst hold (ns)
    * - slow
      - met, no violation
-     - +0.16
+     - +0.12
    * - typical
      - met, no violation
-     - +0.09
+     - +0.07
    * - fast
      - met, no violation
-     - +0.04
+     - +0.03
 
-The hold figure at fast is 0.03 ns below the sign-off's +0.073 ns, as at
-freeze, where the same comparison gave +0.054 against +0.065 ns: the view
+The hold figure at fast is about 0.01 ns below the sign-off's +0.040 ns, as
+at freeze, where the same comparison gave +0.054 against +0.065 ns: the view
 session reads one scaled extraction, and sign-off extracts with its own
 rules.
