@@ -96,7 +96,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through detailed placement, a placement and constraint
 sanity check, equivalence of the placed netlist with the RTL, the early
 sign-off on the placed layout and the floorplan check; on a clean checkout of
-commit 326eddb's successor it passed 6 of 6 steps in 452 s. Other targets:
+commit 326eddb it passed 6 of 6 steps in 452 s. Other targets:
 
 | Target | Result |
 |---|---|
