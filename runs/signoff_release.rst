@@ -31,7 +31,7 @@ Runs
      - SIGNOFF PASS, 29 checks passing, ``record`` included
    * - extra DRC
      - ``signoff run signoff/pebble_trk_drc_extra.toml --only drc``
-     - partial: density 65 markers, all for missing fill; extra rules 0 markers in three of six parts, three parts unfinished after over 100 minutes
+     - partial: density 65 markers, all for missing fill; extra rules 0 markers in four of six parts; wells 1,548 NW.b1 markers in the bank channels; two parts unfinished after over two hours
 
 Excerpts
 --------
@@ -83,7 +83,12 @@ run alone. The density part ended after 37 minutes with 65 markers:
 
 The block can fix these only with metal and Activ fill, in tiles outside the
 cells and the macros, which was not added; the chip's fill step covers them
-otherwise. Of the six parts of the extra rules, three ended with no marker
-(the latch-up rules among them, ``LU.a`` 0), and three had run for 70 to over
-100 minutes without ending when the release landed. Those three parts are
-unchecked.
+otherwise. Of the six parts of the extra rules, four ended with no marker
+(the latch-up rules among them, ``LU.a`` 0). The well part gave 1,548
+markers of NW.b1 (a PWell between NWell regions of different nets narrower
+than 1.8 um), all in the four bank channels west of x = 800 um, in rows at the
+channels' heights. Their cause was not traced: the bank macros' own wells
+against the wells of the cell rows in the channels are the first suspect. Two
+parts of the extra rules and this run's pass of the main deck had run for
+over two hours without ending when the release landed, and are unchecked
+here; the whole sign-off's DRC of the main deck passes.

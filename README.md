@@ -83,7 +83,7 @@ full-load drop map of the sign-off run is `doc/pebble_trk_ir_full_load.png`.
 - **Drop share left to the chip.** The specification's 1.6% at full load is the whole 2% at 1.25 times, so at 1.25 times the block's worst rail (1.71%) leaves the chip grid 0.29 points (`doc/integration.rst`).
 - **MBIST on the routed netlist runs without delays** (zero-delay cell models, `-nospecify`); its timing rests on the sign-off's `mbist` mode (`runs/mbist_netlist.rst`).
 - **Power figures are estimates.** They use the typical corner and the SRAMs' Liberty, and leave out glitches.
-- **Extra DRC rules and density.** Run once on the release layout (`signoff/pebble_trk_drc_extra.toml`, its own `--out`). The density rules give 65 markers, all for missing metal fill (M1Fil.h to M5Fil.h, the global minimum densities M1.j to M5.j, TM1.c and TM2.c, AFil.g): the block has no fill, and Metal5 stands at 12.9% and TopMetal1 at 7.9% against 35% and 25%. Three of the six parts of the extra rules ended with no marker; the other three had not ended after over 100 minutes when this release landed, so they are unchecked (`runs/signoff_release.rst`).
+- **Extra DRC rules and density.** Run once on the release layout (`signoff/pebble_trk_drc_extra.toml`, its own `--out`). The density rules give 65 markers, all for missing metal fill (M1Fil.h to M5Fil.h, the global minimum densities M1.j to M5.j, TM1.c and TM2.c, AFil.g): the block has no fill, and Metal5 stands at 12.9% and TopMetal1 at 7.9% against 35% and 25%. Four of the six parts of the extra rules ended with no marker. The well part gave 1,548 NW.b1 markers (PWell between NWell regions of different nets narrower than 1.8 um), all in the four bank channels west of x = 800 um; their cause was not traced. Two parts and the main deck of that run had not ended after over two hours when this release landed, so they are unchecked there (the sign-off's own DRC of the main deck passes) (`runs/signoff_release.rst`).
 - **`make signoff` and the record.** The clean-checkout `make signoff` of commit 326eddb passed 28 checks and failed only `record`, whose figures were those of the freeze layout; `--record` on the same layout wrote `runs/signoff.csv` and ended `SIGNOFF PASS`, and the release run then passed `record` too. A second `make signoff` after the new record was not run.
 
 ## Building and testing
