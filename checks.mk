@@ -44,13 +44,13 @@ CHECKS_WORKLOADS := full quarter idle
 .PHONY: checks check-scan check-mbist-netlist check-xprop check-xprop-layout check-gating check-power check-enables \
   check-tm2 check-pins check-ir-picture checks-bad check-scan-bad check-mbist-netlist-bad check-xprop-bad \
   check-gating-bad check-power-bad check-enables-bad check-tm2-bad check-pins-bad check-ir-picture-bad \
-  check-clock-tree check-clock-tree-bad
+  check-clock-tree check-clock-tree-bad check-scan-hops check-scan-hops-bad
 
 .PRECIOUS: $(CHECKS_OUT)/sim/%.f $(CHECKS_OUT)/sim/%.log $(CHECKS_OUT)/sim/%.window $(CHECKS_OUT)/sim/%.vcd \
   $(CHECKS_OUT)/power/%.log
 
-CHECKS_TARGETS := check-scan check-mbist-netlist check-xprop check-gating check-power check-enables check-tm2 check-pins \
-  check-ir-picture
+CHECKS_TARGETS := check-scan check-scan-hops check-mbist-netlist check-xprop check-gating check-power check-enables \
+  check-tm2 check-pins check-ir-picture
 # the placed design has no clock tree yet
 ifeq ($(CHECKS_STAGE),final)
 CHECKS_TARGETS += check-clock-tree
@@ -224,6 +224,15 @@ check-enables: $(foreach workload,$(CHECKS_WORKLOADS),$(CHECKS_OUT)/sim/$(worklo
 check-enables-bad:
 	! $(CHECKS_PYTHON) scripts/macro_enables.py $(foreach workload,$(CHECKS_WORKLOADS),--$(workload) tests/cases/enables_bad/$(workload).log)
 	@echo "macro enables failed on the counts with an idle macro access, as it must"
+
+# distance between neighbours on each scan chain
+check-scan-hops: $(CHECKS_DEF)
+	$(CHECKS_PYTHON) scripts/scan_hops.py $< --mean-limit $(SCAN_HOP_LIMIT)
+
+check-scan-hops-bad:
+	! $(CHECKS_PYTHON) scripts/scan_hops.py tests/cases/scan_hops_bad/layout.def --chains 1 \
+	  --mean-limit $(SCAN_HOP_LIMIT)
+	@echo "scan hops failed on the chain that crosses the core twice, as it must"
 
 # TopMetal2 spacing of the supply wiring and the port edges
 check-tm2: $(CHECKS_DEF)

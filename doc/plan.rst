@@ -635,6 +635,11 @@ Scan
 Full scan uses 8 chains. Chains 0 to 6 hold the ``clk`` flops and chain 7 the
 ``ring_clk`` flops, so no chain crosses a clock. Chains are stitched by
 location after placement, and none ends on the first stage of a synchronizer.
+Each of chains 0 to 6 takes the next 982 ``clk`` flops from west to east, a
+stripe about 380 um wide on average, and runs through it in bands 20 um tall,
+alternately eastward and westward. A chain then crosses its stripe about 68
+times, about 27 mm of wire for 981 connections, so neighbours on a chain lie
+about 28 um apart. The project's check holds the mean of each chain to 60 um.
 The tail of each chain reaches ``scan_out`` through an AND with ``scan_en``, so
 the scan outputs stay low in function. Scan shifts at 25 MHz.
 

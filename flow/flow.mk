@@ -185,14 +185,19 @@ $(FINAL)/pebble_trk_eco.v: $(DEFS)/7_eco.def
 $(FLOW_BUILD)/pebble_trk_placed.png: $(DEFS)/3_5_place_dp.def flow/picture.tcl
 	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
+# neighbours on a scan chain, against twice the spacing that the specification derives (Scan)
+SCAN_HOP_LIMIT := 60
+
 flow-check: $(DEFS)/3_5_place_dp.def
 	python3 scripts/check_floorplan.py --def $< --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --settings flow/config.mk --outline $(FLOW_BUILD)/outline.mk
+	python3 scripts/scan_hops.py $< --mean-limit $(SCAN_HOP_LIMIT)
 
 flow-check-bad:
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
 	  --settings tests/cases/floorplan_bad/config.mk --outline tests/cases/floorplan_bad/outline.mk
+	! python3 scripts/scan_hops.py tests/cases/scan_hops_bad/layout.def --chains 1 --mean-limit $(SCAN_HOP_LIMIT)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/orfs $(DEFS) $(STAMPS) $(FLOW_BUILD)/synth $(FLOW_BUILD)/outline.mk $(FINAL)

@@ -45,7 +45,8 @@ proc serpentine {flops band} {
     set row [expr {int($y / $band)}]
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
   }
-  lmap item [lsort -real -index 1 [lsort -integer -index 0 $keyed]] { lindex $item 2 }
+  # by position along the row first, so that the stable sort by row keeps that order
+  lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }
 }
 
 proc internal_net {port} {
