@@ -19,7 +19,7 @@ foreach net_name {VDD VSS} kind {POWER GROUND} {
     }
   }
   if {$north eq "" || $north eq $south} {
-    utl::error FLW 930 "$net_name has fewer than two TopMetal2 straps"
+    utl::error FLW 921 "$net_name has fewer than two TopMetal2 straps"
   }
 
   set bterm [$block findBTerm $net_name]
