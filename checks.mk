@@ -44,7 +44,7 @@ CHECKS_WORKLOADS := full quarter idle
 .PHONY: checks check-scan check-mbist-netlist check-xprop check-xprop-layout check-gating check-power check-enables \
   check-tm2 check-pins check-ir-picture checks-bad check-scan-bad check-mbist-netlist-bad check-xprop-bad \
   check-gating-bad check-power-bad check-enables-bad check-tm2-bad check-pins-bad check-ir-picture-bad \
-  check-clock-tree check-clock-tree-bad check-scan-hops check-scan-hops-bad
+  check-clock-tree check-clock-tree-bad check-wells check-wells-bad check-scan-hops check-scan-hops-bad
 
 .PRECIOUS: $(CHECKS_OUT)/sim/%.f $(CHECKS_OUT)/sim/%.log $(CHECKS_OUT)/sim/%.window $(CHECKS_OUT)/sim/%.vcd \
   $(CHECKS_OUT)/power/%.log
@@ -316,3 +316,32 @@ check-clock-tree-bad:
 	$(call clock_tree_bad,$(CHECKS_CLOCK_BAD)/met.txt,$(CHECKS_CLOCK_BAD)/slow.figures $(CHECKS_CLOCK_BAD)/typical.figures \
 	  $(CHECKS_DIR)/bad/clock/cut.figures,$(CHECKS_DIR)/bad/clock/cut.txt,no end line)
 	@echo "clock tree failed on missed targets, an uncomputed skew, a missing figure and a cut-off session, as it must"
+
+# The kit's well rules on the flow's own GDS, where the SRAMs are whole. The sign-off reads the
+# kit's SRAMs as black boxes, whose wells then stand untied, so its well rules mark NW.b1 inside
+# six of the banks and leave those markers uncounted. This check looks inside them too. It takes
+# about 20 minutes, so it runs on the final layout alone and is not in `checks`.
+CHECKS_DRC_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc
+CHECKS_WELL_RULES := NW.b,NW.b1,NW.f1,NW.f1.digibnd,NBL.b,NBL.c,NBL.d,NBL.e,NBL.f
+CHECKS_WELLS_CPUS ?= 8-11
+
+# $(1) GDS, $(2) top cell, $(3) report without its suffix
+define wells_run
+mkdir -p $(dir $(3)) && timeout 3600 taskset -c $(CHECKS_WELLS_CPUS) klayout -b -r $(CHECKS_DRC_DECK) \
+  -rd input=$(abspath $(1)) -rd report=$(abspath $(3)).lyrdb -rd topcell=$(2) -rd threads=4 -rd run_mode=deep \
+  -rd no_feol=true -rd no_beol=true -rd no_offgrid=true -rd no_angle=true -rd no_pin=true -rd no_forbidden=true \
+  -rd tables='nwell nbulay' > $(3).log 2>&1 && \
+  $(CHECKS_PYTHON) scripts/drc_markers.py $(3).lyrdb --log $(3).log --rules $(CHECKS_WELL_RULES)
+endef
+
+check-wells: $(CHECKS_FLOW)/final/pebble_trk.gds
+	$(call wells_run,$<,pebble_trk,$(CHECKS_OUT)/wells/wells)
+
+# two untied wells 1 um apart must give one NW.b1 marker
+check-wells-bad:
+	mkdir -p $(CHECKS_DIR)/bad/wells
+	$(PYTHON_EXE) scripts/wells_bad_gds.py $(CHECKS_DIR)/bad/wells/wells.gds
+	! ( $(call wells_run,$(CHECKS_DIR)/bad/wells/wells.gds,wells_bad,$(CHECKS_DIR)/bad/wells/wells) ) \
+	  > $(CHECKS_DIR)/bad/wells/summary.txt
+	grep -q '^NW.b1  *1$$' $(CHECKS_DIR)/bad/wells/summary.txt
+	@echo "wells failed on two untied wells 1 um apart, as it must"
