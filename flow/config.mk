@@ -83,3 +83,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)post_grt.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# finishing
+# Metal fill on Metal1 to TopMetal2 from the platform's fill rules. Without it the block
+# misses every metal's minimum density.
+export USE_FILL = 1
