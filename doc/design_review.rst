@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it,
 from the requirements and the plan alone. A second reading of the plan later
 added five cases (R2-1 to R2-5). The clock-tree plan and the row of lanes,
 added after RTL freeze, were reviewed the same way from the requirements and
-the changed sections, and gave seven cases (R3-1 to R3-7). Each row gives the failing case, its severity,
+the changed sections, and gave seven cases (R3-1 to R3-7). A proposed move of
+the unit-gate enable flops was reviewed the same way before it was taken, and
+gave three cases (R4-1 to R4-3). Each row gives the failing case, its severity,
 the fix, and the test or run that covers it. Bench runs are named by their
 ``+test`` argument.
 
@@ -237,3 +239,29 @@ the fix, and the test or run that covers it. Bench runs are named by their
      - Numbers corrected, with the wire length at which a leaf buffer is
        added.
      - clock-tree check (buffer count)
+   * - R4-1
+     - Moving the seven unit-gate enable flops beside the root gate would not
+       shrink the free clock's tree: only one of its 37 buffers served those
+       flops alone, the rest of the always-on island (input capture, ring,
+       synchronizers) still spans the core, and flops beside the root gate
+       are balanced to the gated flops by the same delay chain.
+     - serious
+     - The change was dropped. Run e1 measured it: 32 buffers instead of 37,
+       the same 0.60 to 0.63 mW in every workload.
+     - power record (Quarter load by phase), run e1
+   * - R4-2
+     - The enable flops of R3-1 are not beside their gates in the routed
+       layout: ``root_en`` stands 305 um from the root gate on the release
+       layout, because the gate moved about 245 um after the gate placement,
+       more than legalization moves a cell. The ``FLW-0930`` line that covers
+       R3-1 is printed before that move.
+     - minor
+     - Not fixed. The step that moves the gates was not found; timing at the
+       gates' enables passes with 4.06 ns of setup and 0.357 ns of hold.
+     - open, README
+   * - R4-3
+     - Message ``FLW 930`` was used both for the gate placement's summary and
+       for an error of the supply pins.
+     - minor
+     - The supply pins' error is ``FLW 921``.
+     - flow logs

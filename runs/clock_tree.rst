@@ -157,6 +157,21 @@ typical and 0.80 to 1.24 ns at fast, and a skew of 0.352 ns over all flops
 and 0.230 ns over the port registers at slow; ``ring_clk`` has 29 buffers, 5
 stages and 0.86 to 0.91 ns at slow.
 
+The layout of release 1.1 (commit 74daff2, run ``rel11``; the same tree as
+runs s1 to s4, whose changes after the tree stage leave it alone) meets 29 of
+the 30 targets: ``clk`` has 1,059 buffers, 9 to 15 stages, 1.72 to 2.55 ns of
+insertion at slow, 1.13 to 1.67 ns at typical and 0.78 to 1.16 ns at fast,
+and a skew of 0.354 ns over all flops and 0.179 ns over the port registers at
+slow. ``ring_clk`` misses its buffer count, with 35 buffers against 28 within
+20%, at 5 to 6 stages and 0.86 to 0.91 ns at slow. Its 156 flops and 19
+register gates stand where they stood on the release 1.0 layout (the same 89
+clock pins on the tree, the same spread), and the builder formed the same
+fanout groups, but it gave 11 of the 19 register gates a leaf buffer of their
+own against 5 before, and one branch an extra stage. The ring's buffer count
+has ranged from 26 to 41 over the runs of this record with its sinks in the
+same place. The target was left as derived, and the miss is listed in the
+README.
+
 Clock-tree power by workload is in the power record: at full load the tree
 draws 8.15 mW of 29.61 mW over whole frames, against 10.70 of 31.01 mW at
 freeze.

@@ -409,3 +409,285 @@ its full-load power at quarter load. The next step is a per-phase split of the
 top row's clock power into ingest and tracking, and gating of the tree's
 upper branches during ingest where it shows. That was not done; the item is
 open.
+
+Quarter load by phase
+---------------------
+
+The quarter-load frame of the release layout was split into its two phases,
+each simulated and analysed as a window of its own on the same netlist and
+parasitics (typical corner): ingest from 109,898 to 139,806 ns (4,097 cycles,
+57% of the frame), and tracking with the idle gap that follows it, from
+139,806 to 162,531 ns (3,114 cycles). Clock-tree power was assigned to the
+nearest clock gate above each buffer.
+
+.. list-table:: Quarter load of the release layout, average over each phase (mW)
+   :header-rows: 1
+
+   * - Part
+     - Ingest
+     - Tracking and gap
+   * - Clock tree below the ingest unit gate
+     - 0.83
+     - 0.19
+   * - Clock tree below the banks' unit gate
+     - 0.55
+     - 0.15
+   * - Clock tree below the tracking and array unit gates
+     - 0
+     - 2.62
+   * - Free clock: 37 buffers and the clock pins of 22 gates
+     - 0.64
+     - 0.60
+   * - Clock tree below the root gate, above the unit gates
+     - 0.23
+     - 0.06
+   * - ``u_ingest`` cells
+     - 2.15
+     - 0.13
+   * - Repair buffers in the top level
+     - 1.65
+     - 3.24
+   * - ``u_clkctl`` cells (input capture registers 0.61 of 0.70 in ingest)
+     - 0.70
+     - 0.17
+   * - Standard cells in all
+     - 7.86
+     - 14.9
+
+Tracking at quarter load costs 0.28 of full load's tracking window in every
+part, so the phase work scales with the load. What does not scale is ingest
+(4.5 mW of the 11.0 mW frame average at both loads) and the free clock. The
+limit ratio of 38%, two points below the specification's 40%, needs 0.31 mW
+less in the part that both loads share, or 0.19 mW less at quarter load
+alone. The tree below the root gate, named at release as the suspect, draws
+only 0.23 mW in ingest and was not the cause.
+
+The free clock's tree reaches 43 clock pins spread over the whole core: the
+input capture at the west, the ring's core side at the east, the reset and
+``mbist_en`` synchronizers, the root enable and the seven unit-gate enable
+flops beside their gates. A trial (run e1) moved the seven enable flops to a
+row beside the root gate. The free clock then had 32 buffers instead of 37,
+but drew the same 0.60 to 0.63 mW in every workload, and quarter load came to
+38.6%. An independent review of the change showed why: only one leaf buffer
+of the free clock served the enable flops alone, the other members of the
+island still span the core, and flops beside the root gate are balanced to the
+gated flops' insertion by the same chain of delay buffers. The change was
+dropped.
+
+The largest shared cost is the ingest data itself. The captured word
+(``u_clkctl.cap_data``, 32 bits) is loaded by the channel registers of all four
+bank pairs, which sit beside their channels over 800 um of the spine, so 32
+long nets and their repair buffers toggle on every ingest cycle, together with
+the scan connections described below.
+
+Scan connections
+----------------
+
+The scan connections of the release layout (Scan order run record) carried
+each flop's output to a neighbour 330 um away on the median, with 3,100
+buffers on them alone, and toggled with the flops in function. Those buffers
+drew 1.84 mW of the full-load frame, 0.63 mW at quarter load and nothing in
+idle. With the order fixed (run s1, whole frames, typical corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Release (mW)
+     - s1 (mW)
+     - Cells of full load, release
+     - Cells of full load, s1
+   * - Full
+     - 29.610
+     - 26.511
+     - 100%
+     - 100%
+   * - Quarter
+     - 11.633
+     - 10.645
+     - 38.7%
+     - 39.5%
+   * - Idle
+     - 1.105
+     - 1.227
+     - 3.9%
+     - 4.8%
+
+Full load fell by 3.1 mW and quarter load by 1.0 mW. Because the waste grew
+with the activity, removing it raised the quarter-load ratio from 38.7% to
+39.5%, which leaves 0.5 points of margin against 40%. Idle rose by 0.12 mW,
+of which 0.10 mW is repair buffers that the new placement put on nets of the
+ring and the input capture, and the rest a different split of the free
+clock's tree.
+
+The margin of two points therefore stays open. The parts that do not follow
+the load are the ingest phase (about 4.5 mW of the frame average at both
+loads, most of it the captured word's fan-out to the four channel register
+sets over 800 um of the spine) and the free clock (0.6 mW). Neither can be cut
+much by placement: the captured word must reach all four bank pairs, and the
+island's members sit where their ports and loads are. A change of the RTL,
+such as a copy of the captured word for each pair that changes only when its
+channel is written, would be the next step.
+
+Release 1.1 layout
+------------------
+
+The same checks on the clean-checkout layout of commit 74daff2 (run ``rel11``),
+typical corner, extracted parasitics, whole frames of 7,211 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Clock tree (mW)
+     - Other cells (mW)
+     - Macros (mW)
+     - Total (mW)
+     - Cells of full load
+     - Limit
+   * - Full
+     - 8.052
+     - 17.320
+     - 1.149
+     - 26.521
+     - 100%
+     -
+   * - Quarter
+     - 3.492
+     - 6.539
+     - 0.629
+     - 10.660
+     - 39.5%
+     - 40%
+   * - Idle
+     - 0.716
+     - 0.509
+     - 0.002
+     - 1.227
+     - 4.8%
+     - 15%
+
+Macro enable-cycles are unchanged: 6,556 at full load, 3,176 at quarter load
+(48.4%, limit 55%) and 0 in idle. Per unit (mW; the clock tree and repair
+buffers carry no unit prefix and sit in the top row):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Full: clock tree
+     - Full: other cells
+     - Full: macros
+     - Full: total
+     - Quarter
+     - Idle
+   * - (top)
+     - 6.176
+     - 3.995
+     - 0.000
+     - 10.171
+     - 4.409
+     - 0.894
+   * - ``u_corr``
+     - 0.696
+     - 6.719
+     - 0.000
+     - 7.415
+     - 1.910
+     - 0.002
+   * - ``u_window``
+     - 0.630
+     - 3.610
+     - 0.000
+     - 4.239
+     - 1.204
+     - 0.003
+   * - ``u_ingest``
+     - 0.177
+     - 1.322
+     - 0.000
+     - 1.498
+     - 1.389
+     - 0.001
+   * - ``u_wbank*``
+     - 0.061
+     - 0.440
+     - 0.962
+     - 1.463
+     - 0.814
+     - 0.002
+   * - ``u_clkctl``
+     - 0.081
+     - 0.474
+     - 0.000
+     - 0.555
+     - 0.534
+     - 0.189
+   * - ``u_tmpl*``
+     - 0.006
+     - 0.065
+     - 0.184
+     - 0.255
+     - 0.056
+     - 0.001
+   * - ``u_match``
+     - 0.049
+     - 0.202
+     - 0.000
+     - 0.251
+     - 0.065
+     - 0.000
+   * - ``u_predict``
+     - 0.027
+     - 0.219
+     - 0.000
+     - 0.245
+     - 0.064
+     - 0.000
+   * - ``u_dedup``
+     - 0.083
+     - 0.127
+     - 0.000
+     - 0.210
+     - 0.058
+     - 0.001
+   * - ``u_ring``
+     - 0.032
+     - 0.102
+     - 0.000
+     - 0.134
+     - 0.134
+     - 0.133
+   * - ``u_table``
+     - 0.018
+     - 0.018
+     - 0.000
+     - 0.036
+     - 0.009
+     - 0.000
+   * - ``u_ttab*``
+     - 0.006
+     - 0.020
+     - 0.004
+     - 0.030
+     - 0.008
+     - 0.000
+   * - ``u_out``
+     - 0.013
+     - 0.006
+     - 0.000
+     - 0.020
+     - 0.005
+     - 0.000
+   * - ``u_mbist``
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+
+The sign-off's own power check on this layout gives 50.87 mW over the
+full-load tracking window (194,965 to 217,682 ns) at the typical corner, of
+which 14.95 mW is the clock network and 1.77 mW the macros (57.30 mW at
+release 1.0).

@@ -135,3 +135,87 @@ five tracks, and the item stays open.
 
 The placement picture with the router's congestion markers is
 ``doc/pebble_trk_congestion.png`` (run r7).
+
+The remaining five tracks
+-------------------------
+
+Global routing alone on the release layout's clock-tree database takes about
+three seconds, so the remaining overflow was examined there. All runs below
+start from the same database and settings unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Overflow (tracks)
+   * - none (100 congestion rounds)
+     - 6
+   * - 300 congestion rounds
+     - 6
+   * - Metal2 reserve 0.15 instead of 0.20
+     - 3
+   * - no rail-to-strap stacks between the banks and x = 1,000 um
+     - 2
+   * - the same, to x = 1,100 um
+     - 3
+
+More rounds change nothing, so the overflow is not a matter of the router's
+convergence. The edges that overflow lie at the north-east corner of
+``u_wbank3`` (x 792 to 886 um, y 799 to 814 um), with one edge in the window
+unit. The nets on them are ``u_wbank3``'s read data, whose registers the
+placer put beside the macro's east side (y 696 to 820 um) rather than at the
+mouth of the channel that its pins face, so that 64 read nets leave the
+channel and turn south around the macro's corner across the upright routes of
+the spine; with them run the banks' clock trunk and repair buffers of the
+channel's nets. The same holds for ``u_wbank1``, ``u_wbank4`` and
+``u_wbank6``, whose corners did not overflow. The two-column stacks in the
+spine take four upright tracks at each strap.
+
+Three placements of the wrappers were tried through global routing (runs m1 to m3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wrapper placement
+     - Overflow (tracks)
+     - Cause
+   * - m1
+     - in the half of the channel that the pins face, 250 um from the mouth
+       inward, the rest of the channel open
+     - 14,000
+     - the placer put input and ingest cells at the channels' west ends, whose
+       nets crossed the banks on Metal5 alone
+   * - m2
+     - the same, with the rest of the channel blocked
+     - 3,900
+     - the wrappers' own wiring took the channels' horizontal tracks, which
+       the crossing nets need (about 300 a pair)
+   * - m3
+     - on the spine, level with the half of the channel that the pins face,
+       300 um wide
+     - 3,800
+     - the wrappers packed into the height of the channel crowd the same
+       horizontal tracks at the mouth
+
+The release layout spreads each wrapper over the spine beside both its channel
+and its macro, which spreads that horizontal demand, and every confinement
+tried made it worse. Removing the stacks from the spine leaves two tracks and
+costs the rails there their feed from the west, which was not analysed for
+drop. Neither change was taken.
+
+The cause was found elsewhere: a third of all wiring was scan connections,
+because the scan stitch ordered each chain by position along the rows across
+all rows at once, so that neighbours on a chain lay 330 um apart on the
+median (Scan order run record). With the order fixed (run s1), the global
+router's demand fell from 978,300 to 628,975 track units and its wire length
+from 8,298 to 5,593 mm, and global routing ends with no overflow::
+
+   [INFO GRT-0096] Final congestion report:
+   Total          2682120        628975           23.45%             0 /  0 /  0
+
+The incremental routes of the repairs that follow left one gcell edge one
+track over its adjusted capacity, with free tracks on it (GRT-9010), beside
+the south-east corner of ``u_tmpl0``, and the last of them rerouted it and
+stored no congestion marker (run s4, the same on s1). Detailed routing ends
+with no violation.

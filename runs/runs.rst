@@ -198,3 +198,70 @@ buffers.
      - 0
      - 914,463 (cells, sign-off)
      - signoff_release.rst, clock_tree.rst, power.rst
+
+   * - e1
+     - release, unit-gate enable flops beside the root gate
+     - GDS, then own power check
+     - n/a
+     - n/a
+     - n/a
+     - 5
+     - n/a
+     - n/a
+     - power.rst, design_review.rst (R4-1)
+
+   * - m1, m2, m3
+     - release, bank wrappers in regions at their channels (three placements)
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 14,000, 3,900, 3,800
+     - n/a
+     - n/a
+     - routing_overflow.rst
+
+   * - s1
+     - release, scan order fixed, metal fill
+     - GDS, then sign-off timing, drop and own checks
+     - +0.916 (flow), +0.814 (sign-off)
+     - 0
+     - +0.101 (flow), +0.029 (sign-off)
+     - 0 (1 after repair)
+     - n/a
+     - n/a
+     - scan_order.rst, routing_overflow.rst, power.rst
+
+   * - s2
+     - s1, hold repair at the banks' pins with 0.07 ns more margin
+     - GDS, then sign-off timing
+     - +0.916 (flow)
+     - 0
+     - +0.101 (flow), +0.062 (sign-off)
+     - 0
+     - n/a
+     - n/a
+     - timing_closure.rst
+
+   * - s3
+     - s2, the same at every macro's ``A_CLK``
+     - GDS, then sign-off timing
+     - +0.916 (flow)
+     - 0
+     - +0.101 (flow), +0.056 (sign-off)
+     - 0
+     - n/a
+     - n/a
+     - timing_closure.rst
+
+   * - s4
+     - s3, and at every macro's ``A_BIST_CLK``
+     - GDS, then sign-off timing, sign-off with --record, extra DRC
+     - +0.916 (flow), +0.858 (sign-off)
+     - 0
+     - +0.101 (flow), +0.071 (sign-off)
+     - 0
+     - n/a
+     - n/a
+     - timing_closure.rst, signoff_release.rst
+

@@ -120,3 +120,49 @@ hold buffers to the flow's margin of 0.1 ns, of which sign-off sees 0.04 ns
 with its own extraction. The hold margin is thinner than at freeze (+0.065 ns)
 and was not widened: a larger flow margin costs hold buffers on every bank
 data pin, and it is listed as a weakness in the README.
+
+Hold at the macros' pins
+------------------------
+
+With the scan order fixed (run s1), sign-off hold at the fast corner fell to
++0.029 ns, again on the ingest write data into the banks' ``A_DIN``
+(``u_ingest.g_chan[2].chan_data[32]`` to ``u_wbank5``), where the flow's own
+timing read its margin of 0.1 ns. The flow reads these macro paths about
+0.07 ns better than the sign-off's extraction does. After global routing the
+flow now raises the hold uncertainty at the macros' clock pins by that much,
+repairs hold once more and sets the uncertainty back, so these paths alone
+get the extra delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock pins with the raised uncertainty
+     - Hold buffers added
+     - Worst hold, fast corner (ns)
+     - Worst setup, slow corner (ns)
+   * - s1
+     - none
+     - 0
+     - +0.029 (``A_DIN`` of ``u_wbank5``)
+     - +0.814
+   * - s2
+     - ``A_CLK`` of the banks
+     - 178
+     - +0.062 (``A_BIST_ADDR`` of ``u_wbank6``)
+     - n/a
+   * - s3
+     - ``A_CLK`` of every macro
+     - 280
+     - +0.056 (``A_BIST_ADDR`` of ``u_wbank6``)
+     - n/a
+   * - s4
+     - ``A_CLK`` and ``A_BIST_CLK`` of every macro
+     - 313
+     - +0.071 (``A_BIST_DIN`` of ``u_tmpl1``)
+     - +0.858
+
+The BIST pins are timed against ``A_BIST_CLK``, which the same gate drives,
+so they needed their own entry. On s4 the sign-off still reads the macro
+paths 0.03 ns worse than the flow's margin; the worst hold outside the macros
+is +0.082 ns (``shift``) and +0.150 ns (``func``, ring).
