@@ -159,9 +159,9 @@ stages and 0.86 to 0.91 ns at slow.
 
 The layout of release 1.1 (commit 74daff2, run ``rel11``; the same tree as
 runs s1 to s4, whose changes after the tree stage leave it alone) meets 29 of
-the 30 targets: ``clk`` has 1,059 buffers, 9 to 15 stages, 1.72 to 2.55 ns of
-insertion at slow, 1.13 to 1.67 ns at typical and 0.78 to 1.16 ns at fast,
-and a skew of 0.354 ns over all flops and 0.179 ns over the port registers at
+the 30 targets: ``clk`` has 1,059 buffers, 9 to 15 stages, 1.71 to 2.53 ns of
+insertion at slow, 1.13 to 1.66 ns at typical and 0.78 to 1.15 ns at fast,
+and a skew of 0.338 ns over all flops and 0.173 ns over the port registers at
 slow. ``ring_clk`` misses its buffer count, with 35 buffers against 28 within
 20%, at 5 to 6 stages and 0.86 to 0.91 ns at slow. Its 156 flops and 19
 register gates stand where they stood on the release 1.0 layout (the same 89

@@ -123,33 +123,88 @@ Not checked: the Liberty views against flat timing at a top whose tree meets
 the block's insertion delay, the GDS (copied from the flow and not read
 back), and the views of the test modes, which are not written.
 
-Views of the release layout
----------------------------
+Views of the release 1.1 layout
+-------------------------------
 
-``make handoff`` and ``make handoff-check`` were run again on the release
-layout (commit 326eddb) into ``build/handoff``. Each view read back with the
-same single warning as before (no LEF in the timing session, and ``scan_out``
-without arcs under the test top), and the check found no driving cell or load
-in the view constraints. The netlist with each corner's SPEF and the
-functional SDC timed as follows:
+The views now come from the release 1.1 layout (commit 74daff2, run
+``rel11``), which was built from a clean checkout by that checkout's ``make
+signoff``. ``make handoff`` was run in that checkout once the layout was
+built, into its ``build/handoff``, and took 112 s. No flow stage ran again,
+since every stage's stamp matched its inputs. ``make handoff-check`` passed,
+and in ``make handoff-check-bad`` the check failed on the functional SDC as it
+must.
+
+The extraction covered 51,201 nets (53,169 at freeze), and the netlist
+written from the database holds 13 antenna diodes (28 in release 1.0). The
+project's own lines in the session logs were::
+
+    wrote build/handoff/pebble_trk_slow_1p08V_125C.spef with *C_UNIT 1.12 PF
+    wrote build/handoff/pebble_trk_typ_1p20V_25C.spef with *C_UNIT 1 PF
+    wrote build/handoff/pebble_trk_fast_1p32V_m40C.spef with *C_UNIT 0.88 PF
+    view_top: 19 ports, 127 bits
+
+The sessions gave the same warnings as at freeze, at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Warnings
+     - Cause
+   * - Abstract, netlist, SPEF and mode SDCs written
+     - 0
+     -
+   * - Liberty written
+     - 1
+     - the exceptions with ``-to`` are left out
+   * - Abstract and Liberty read under the top
+     - 1
+     - the eight ``scan_out`` pins have no arc in the functional mode
+   * - Netlist, SPEF and SDC timed
+     - 1
+     - no LEF is read in a timing session
+
+The netlist with each corner's SPEF and the functional SDC timed as follows,
+against the sign-off of the same run:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Setup
-     - Worst hold (ns)
-   * - slow
-     - met, no violation
-     - +0.12
-   * - typical
-     - met, no violation
-     - +0.07
-   * - fast
-     - met, no violation
-     - +0.03
+     - Setup slack, hand-off (ns)
+     - Setup slack, sign-off (ns)
+     - Hold slack, hand-off (ns)
+     - Hold slack, sign-off (ns)
+   * - slow_1p08V_125C
+     - +0.841
+     - +0.858
+     - +0.145
+     - +0.191
+   * - typ_1p20V_25C
+     - +2.393
+     - +2.517
+     - +0.111
+     - +0.142
+   * - fast_1p32V_m40C
+     - +2.819
+     - +2.895
+     - +0.068
+     - +0.071
 
-The hold figure at fast is about 0.01 ns below the sign-off's +0.040 ns, as
-at freeze, where the same comparison gave +0.054 against +0.065 ns: the view
-session reads one scaled extraction, and sign-off extracts with its own
-rules.
+Both find the same worst paths: setup into ``row_sum[2]`` of lane 5 at the
+slow corner and into ``mbist_fail`` at the others, hold into the scan input of
+``u_ring.settings_pending[3]`` at slow and typical and into ``A_BIST_DIN`` of
+``u_tmpl1`` at fast. The session reads every one of them slightly tighter,
+because it reads one scaled extraction, and sign-off extracts with its own
+rules. On release 1.0 the same session gave +0.12, +0.07 and +0.03 ns of
+hold, so the macros' hold repair shows at the fast corner here as well.
+
+Under the test top, which has no clock tree, setup passed at the typical and
+fast corners and missed by 0.50 ns at the slow corner (``mbist_fail``). Hold
+on the west inputs missed by 2.11, 1.32 and 0.88 ns at the slow, typical and
+fast corners, and on ``ring_in`` by 0.21, 0.16 and 0.15 ns. As at freeze,
+these misses are the block's insertion delay against the top's ideal clock
+and say nothing of the views.
+
+Not checked on this layout: the GDS (copied from the flow and not read back)
+and the views of the test modes, which are not written.

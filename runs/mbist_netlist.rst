@@ -3,8 +3,9 @@ MBIST on the final netlist
 
 The march ran on the routed netlist of the freeze layout
 (``build/flow_freeze/final/pebble_trk.v``, SHA-256 beginning ``78d7a2e5``),
-which was built from the RTL of commit 21eddca, the RTL freeze. The RTL is
-unchanged in every commit since. The check is ``make check-mbist-netlist
+which was built from the RTL of commit 21eddca, the RTL freeze. The RTL
+changed once after that, in the window unit's pass tables (commit c0486a0),
+before release 1.0. The check is ``make check-mbist-netlist
 CHECKS_STAGE=final`` with ``FLOW_BUILD`` pointing at that layout, and its bad
 input is ``check-mbist-netlist-bad``.
 
@@ -74,6 +75,25 @@ Every macro was marched in full in each run::
     macro mbist_netlist_tb.dut.u_ttab0.u_macro.bist_monitor: 320 writes, 320 reads, 64 of 64 words touched 10 times, 1 sessions
 
 The same testbench on the RTL also gave ``mbist_done`` at edge 2,582.
+
+Release 1.1 netlist
+-------------------
+
+The check ran again in the ``make signoff`` of a clean checkout of commit
+74daff2 (run ``rel11``), on the routed netlist of the release 1.1 layout
+(``build/flow/final/pebble_trk.v``, SHA-256 beginning ``407b4422``). This
+layout has the scan chains restitched, metal fill and the macros' second
+hold repair, and its RTL is that of release 1.0. All 13 runs passed,
+two at a time, in 19 s together::
+
+    clean     pass  mbist_done rose at edge 2582 after rst_n rose, mbist_fail 0
+    u_wbank0  pass  mbist_done rose at edge 2582 after rst_n rose, mbist_fail 1
+    u_ttab1   pass  mbist_done rose at edge 2582 after rst_n rose, mbist_fail 1
+    0 of 13 MBIST runs failed
+
+Every run again marched each 256x64 macro with 1,280 writes and 1,280 reads
+and each 64x64 macro with 320 of each, every word touched 10 times in one
+session. The bad input was not run on this netlist.
 
 Bad input
 ---------
