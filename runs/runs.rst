@@ -265,3 +265,14 @@ buffers.
      - n/a
      - timing_closure.rst, signoff_release.rst
 
+   * - rel11 (commit 74daff2)
+     - s4 at 8 threads, clean checkout, make signoff (same final DEF as s4)
+     - sign-off, own checks, hand-off views, wells check
+     - +0.858 (sign-off)
+     - 0
+     - +0.071 (sign-off, fast)
+     - 0
+     - 0
+     - 882,499 (cells, sign-off)
+     - signoff_release.rst, clock_tree.rst, power.rst, scan_order.rst
+

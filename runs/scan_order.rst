@@ -60,3 +60,11 @@ through buffers and holds the mean distance between neighbours to 60 um, twice
 the 28 um that the specification derives (Scan). It fails on the release
 layout (every core chain) and on a small chain that crosses the core twice
 (``tests/cases/scan_hops_bad``).
+
+On the routed layout of release 1.1 (run ``rel11``) the check gives a mean of
+20.9 to 30.0 um and 173 mm in all, against 20.7 to 22.6 um and 154 mm after
+placement. The difference is a few long connections (up to 1,094 um), most
+of them at the enable flops of the named clock gates (``unit_en``,
+``chan_arm``, ``read_pending``), which the gate placement before the clock
+tree moves beside their gates after the chains were stitched. Stitching after
+the gate placement would remove them; that was not done.

@@ -1,5 +1,8 @@
-Sign-off of release 1.0
-=======================
+Sign-off of the releases
+========================
+
+Release 1.0
+-----------
 
 The release layout comes from a clean checkout of commit 326eddb, built with
 ``make signoff``: synthesis to GDS in about 8 minutes on 8 cores, the whole
@@ -8,8 +11,8 @@ all). The clone had no ``../shared`` folder beside it, so the ``lock`` check
 had nothing to compare and printed N/A; the lock copy in ``signoff/`` was
 compared in the working tree, where it passes.
 
-Runs
-----
+Runs of release 1.0
+~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +36,8 @@ Runs
      - ``signoff run signoff/pebble_trk_drc_extra.toml --only drc``
      - partial: density 65 markers, all for missing fill; extra rules 0 markers in four of six parts; wells 1,548 NW.b1 markers in the bank channels; two parts unfinished after over two hours
 
-Excerpts
---------
+Excerpts of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The last lines of the release run::
 
@@ -57,8 +60,8 @@ LVS clean.
 The ``lock`` check, run alone in the working tree (``--only lock``), passes 2
 of 2.
 
-Extra DRC rules and density
----------------------------
+Extra DRC rules and density, release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/pebble_trk_drc_extra.toml --only drc --out
 build/drc_extra`` switched the kit's extra rules and density rules on for that
@@ -92,3 +95,115 @@ against the wells of the cell rows in the channels are the first suspect. Two
 parts of the extra rules and this run's pass of the main deck had run for
 over two hours without ending when the release landed, and are unchecked
 here; the whole sign-off's DRC of the main deck passes.
+
+The well markers were placed wrongly above. They lie inside six of the bank
+macros (``u_wbank1`` to ``u_wbank6``), in strips 1.66 um wide over the upper
+73 um of each array, not in the channels. The sign-off reads the kit's SRAMs
+as black boxes, whose wells then stand without their ties, and the whole
+sign-off's own well pass holds the same 1,548 markers while its ``drc`` check
+counts none of them. A clip of the flow's own GDS at ``u_wbank2``, flat or
+hierarchical, and the whole GDS of the release layout give no marker with the
+kit's well rules (the project's ``check-wells``).
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of commit 74daff2: the release 1.0 RTL, constraints
+and floorplan, with the scan order fixed (Scan order run record), metal fill,
+and the hold repair at the macros' pins (timing record). It was first built in
+the working tree as run s4, where ``signoff run --record`` ended SIGNOFF PASS
+with 29 checks and wrote ``runs/signoff.csv`` (commit 74daff2), and then from a
+clean checkout of that commit with ``make signoff`` (run ``rel11``). Both builds
+wrote the same final DEF (equal digests), so every run below is of one layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+   * - record (s4)
+     - ``signoff run signoff/pebble_trk.toml --record``
+     - SIGNOFF PASS, 29 checks passing; wrote ``runs/signoff.csv``
+   * - ``rel11``
+     - ``make signoff`` from a clean checkout: the flow, the whole sign-off
+       and ``make checks CHECKS_STAGE=final``
+     - SIGNOFF PASS, 29 checks passing, ``record`` included; own checks
+       10 of 11 pass; ``check-clock-tree`` misses the ``ring_clk`` buffer count (35 against 28 within 20%), so the run ends with exit status 2 after 3,910 s
+   * - ``release-1.1``
+     - ``signoff run signoff/pebble_trk.toml --release`` on the ``rel11`` layout
+     - SIGNOFF PASS, 29 checks passing, ``record`` included (the release bars)
+   * - extra DRC (s4)
+     - ``signoff run signoff/pebble_trk_drc_extra.toml --only drc``
+     - partial: main deck 0 markers (front and back end); density 58 markers; extra rules 0 markers in four of six parts, the latch-up part (LU.c, LU.c1) and a part of 179 front-end rules unfinished after over two hours; wells 1,548 NW.b1 inside the banks' black boxes
+   * - wells
+     - ``make check-wells CHECKS_STAGE=final`` on the ``rel11`` layout
+     - no marker on the nine well rules (PASS wells)
+
+The last lines of the ``release-1.1`` run::
+
+   PASS  lvs          11 of 11 items passed, 2133 s
+   PASS  mutants      2 of 2 items passed, 2158 s
+   PASS  drc          3 of 3 items passed, 2209 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS pebble_trk: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The last lines of the sign-off in ``rel11``::
+
+   PASS  lvs          11 of 11 items passed, 2257 s
+   PASS  drc          3 of 3 items passed, 2422 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS pebble_trk: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its figures: setup slack +0.858 ns and hold slack +0.071 ns, power 50.87 mW
+over the full-load tracking window at the typical corner (14.95 mW of it the
+clock network), drop 1.27% (15.3 mV, ``VSS``) and 1.16% (13.9 mV, ``VDD``),
+38,020 cells after synthesis, 882,499 um2 of placed cells (utilization
+52.5%), 4.57 m of signal wire and 400,715 vias, no DRC marker on the main
+deck, LVS clean.
+
+Extra DRC rules and density, release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/pebble_trk_drc_extra.toml --only drc`` on run s4, with
+``-j 6``, ended its density part after 36 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Markers
+     - Density of the layout
+   * - M1Fil.h, M2Fil.h, M3Fil.h, M4Fil.h, M5Fil.h
+     - 11, 12, 12, 10, 7
+     - windows under the minimum
+   * - M1.j to M5.j
+     - 1 each
+     - Metal1 26.6%, Metal2 22.8%, Metal3 25.6%, Metal4 29.3%, Metal5 31.6%
+       against 35%
+   * - AFil.g
+     - 1
+     - Activ 30.2% against 35%
+   * - TM1.c, TM2.c
+     - 0
+     - TopMetal1 37.8%, TopMetal2 38.3% against 25%
+
+The metal fill of the flow follows the platform's fill rules, whose shapes of
+2 by 5 um keep 1.0 um from other metal and 1.2 um from each other, so they
+cannot bring the lower metals to 35% between the cells' own wiring. Denser
+rules of the project's own, within the kit's filler rules, and an Activ fill
+would clear these; neither was made.
+
+Of the extra rules, four of six parts ended with no marker, as did this run's
+pass of the main deck. The part with the latch-up rules LU.c and LU.c1 and
+the part with 179 front-end rules had not ended over two hours after the start
+when the release landed. The well part again marks 1,548 NW.b1 inside the
+black boxes of ``u_wbank1`` to ``u_wbank6``; ``check-wells`` on the same
+layout with the SRAMs whole finds none.
+
