@@ -256,8 +256,12 @@ the fix, and the test or run that covers it. Bench runs are named by their
        more than legalization moves a cell. The ``FLW-0930`` line that covers
        R3-1 is printed before that move.
      - minor
-     - Not fixed. The step that moves the gates was not found; timing at the
-       gates' enables passes with 4.06 ns of setup and 0.357 ns of hold.
+     - Not fixed. On release 1.1 the root gate ends 247 um from its enable
+       flop, which stays where the gate placement put it. The legalization
+       after the gate placement moves no cell more than 113 um and the
+       placement after the tree moves none, so the tree builder itself must
+       move the gate; this was inferred, not traced. Timing at the gates'
+       enables passes (release 1.0: 4.06 ns of setup, 0.357 ns of hold).
      - open, README
    * - R4-3
      - Message ``FLW 930`` was used both for the gate placement's summary and
