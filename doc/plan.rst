@@ -666,7 +666,8 @@ array, and the best-match and duplicate logic toward the record registers. ``u_t
 down and the north pins in the gap between them, and ``u_ttab0`` and
 ``u_ttab1`` lie along the south edge with their pins up. Records leave from
 registers at the east edge. Every macro has a 5 um keep-out. Signals use
-Metal1 to Metal5.
+Metal1 to Metal5. After routing, Metal1 to TopMetal2 are filled by the
+platform's fill rules; there is no Activ or GatPoly fill.
 
 The outline is derived from the bank column and the utilization of 52%, which
 counts standard cells and macros together. The frozen figures come from the
