@@ -86,6 +86,7 @@ is in `runs/power.rst`. The full-load drop map of the sign-off run is
 - **Clock-tree target of `ring_clk`.** 35 buffers against the 28 derived in the specification, within 20%, so `check-clock-tree` fails on this one of its 30 targets and `make signoff` ends with a failed own check. The ring's 156 flops and 19 register gates stand where they stood in release 1.0, which met the target with 29; the tree builder this time gave 11 of the 19 register gates a leaf buffer of their own (5 before). Its count has ranged from 26 to 41 over the runs with the sinks in the same place. The target was not changed (`runs/clock_tree.rst`).
 - **Extra DRC rules and density.** Run once on layout s4, the release 1.1 layout (`signoff/pebble_trk_drc_extra.toml`, its own `--out`). The density rules give 58 markers against 65 at release 1.0: the metal fill brought TopMetal1 and TopMetal2 to 37.8% and 38.3% (limit 25%, TM1.c and TM2.c now clean) and Metal5 from 12.9% to 31.6%, but the platform's fill rules, with their 1 to 1.2 um spacing and 2 by 5 um shapes, leave Metal1 to Metal5 at 22.8% to 31.6% against 35% (M1.j to M5.j, one marker each, and 52 windows of M1Fil.h to M5Fil.h), and the block has no Activ fill (30.2% against 35%, AFil.g). Denser fill rules of the project's own and an Activ fill were not made. Of the six parts of the extra rules, four ended with no marker; the two others (the latch-up rules LU.c and LU.c1, and a part with 179 front-end rules) had run for over two hours without ending when this release landed, and are unchecked. The well rules mark 1,548 NW.b1 inside six of the bank macros, which the sign-off reads as black boxes whose wells stand untied; its `drc` check counts none of them, and the kit's well rules on the flow's own GDS, with the SRAMs whole, find no marker (`check-wells`, run `rel11`). Release 1.0's record placed these markers in the bank channels, which was wrong (`runs/signoff_release.rst`).
 - **Gate enables beside their gates.** The root gate stands 247 um from its enable flop in the routed layout (305 um in release 1.0). The flop stays where the gate placement put it and the gate moves later, most likely in the tree builder, which was inferred from the placement reports and not traced; the enable timing passes with margin (`doc/design_review.rst`, R4-2).
+- **Scan connections at the gate enables.** The chains are stitched before the gate placement moves the 38 enable flops of the named clock gates beside their gates, so a few connections on the routed layout run up to 1.1 mm (mean 20.9 to 30.0 um against 20.7 to 22.6 um after placement); stitching after the gate placement would remove them (`runs/scan_order.rst`).
 - **Drop hot row.** The worst drop lies on the row just south of the lane regions, where cells kept out of the regions crowd along their edge (13.9 mV `VDD`, 15.3 mV `VSS`, against 19.2 mV).
 - **Cell count.** 38,020 cells against the planned 31,000. `LANES` is 8, the setting nearest the plan; the window unit is twice its budget (`runs/synth_lanes.rst`).
 - **Two reset mutants** of the mutant draw stay uncaught at the ports, since both flops are clocked while their reset is held; the bar of 26 of 30 is met (`runs/mutants.rst`).
