@@ -5,8 +5,35 @@ set block [ord::get_db_block]
 set reports $::env(STAGE_REPORTS)/eco
 file mkdir $reports
 
+# Timing sees the extracted wires only once they are read back from a SPEF: without that
+# the round timed a wireless layout, read hold at the west inputs and east outputs 0.29 ns
+# short and added 56 hold buffers that sign-off does not ask for. Sign-off extracts once with
+# the kit's nominal rules and scales capacitance for its slow and fast corners, and the round
+# does the same, each corner reading its own scaled copy (ECO_CAP_SCALE, corner and factor).
 proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set nominal $::env(RESULTS_DIR)/7_eco_nominal.spef
+  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+  write_spef $nominal
+  set in [open $nominal]
+  set text [read $in]
+  close $in
+  set corners $::env(CORNERS)
+  foreach {corner scale} $::env(ECO_CAP_SCALE) {
+    if {$corner ni $corners} {
+      utl::error FLW 954 "ECO: no corner $corner is loaded (corners: $corners)"
+    }
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
+      utl::error FLW 955 "ECO: no *C_UNIT 1 PF line in the extracted SPEF"
+    }
+    set spef $::env(RESULTS_DIR)/7_eco_$corner.spef
+    set out [open $spef w]
+    puts -nonewline $out $scaled
+    close $out
+    read_spef -corner $corner $spef
+  }
+  if {[llength $::env(ECO_CAP_SCALE)] != 2 * [llength $corners]} {
+    utl::error FLW 956 "ECO: ECO_CAP_SCALE ($::env(ECO_CAP_SCALE)) does not cover the corners $corners"
+  }
 }
 
 # The port budgets count from the registers' mean clock arrival, which the constraints
@@ -14,6 +41,10 @@ proc extract {} {
 extract
 set ::clock_tree_built 1
 source $::env(PEBBLE_SDC)
+if {[info exists ::env(ECO_TRIAL_SDC)] && $::env(ECO_TRIAL_SDC) ne ""} {
+  utl::warn FLW 959 "ECO: trial round, reading $::env(ECO_TRIAL_SDC) after the flow's constraints"
+  source $::env(ECO_TRIAL_SDC)
+}
 set_propagated_clock [all_clocks]
 
 proc cell_states {} {
@@ -119,3 +150,15 @@ report_clock_skew > $reports/skew.txt
 orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
 write_def $::env(RESULTS_DIR)/7_eco.def
 write_verilog $::env(RESULTS_DIR)/7_eco.v
+
+# each corner's slack after the round, and a round that leaves a miss fails the stage
+foreach corner $::env(CORNERS) {
+  report_checks -path_delay max -corner $corner -format end -digits 3 > $reports/setup_$corner.txt
+  report_checks -path_delay min -corner $corner -format end -digits 3 > $reports/hold_$corner.txt
+}
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+utl::info FLW 957 "ECO: worst setup slack [format %.3f $setup] ns, worst hold slack [format %.3f $hold] ns"
+if {$setup < 0 || $hold < 0} {
+  utl::error FLW 958 "ECO: the round leaves a timing miss"
+}

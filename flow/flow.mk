@@ -1,4 +1,5 @@
 include tools/tools.mk
+include flow/eco.mk
 
 FLOW_BUILD := build/flow
 FLOW_ROOT := $(CURDIR)
@@ -25,7 +26,7 @@ PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/place_gates.tcl flow/r
 CTS_SCRIPTS := flow/config.mk flow/pre_cts.tcl flow/place_gates.tcl flow/post_cts.tcl flow/report_timing.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/post_grt.tcl flow/report_timing.tcl
 FINAL_SCRIPTS := flow/config.mk flow/metal_fill.json
-ECO_SCRIPTS := flow/config.mk flow/eco.tcl flow/report_timing.tcl
+ECO_SCRIPTS := flow/config.mk flow/eco.mk flow/eco.tcl flow/report_timing.tcl
 FINAL := $(FLOW_BUILD)/final
 GDS_RUN ?= $(or $(PYTHON_EXE),python3)
 
@@ -162,10 +163,11 @@ $(FINAL)/pebble_trk_routed.png: $(DEFS)/6_final.def flow/picture.tcl
 	  > $(FINAL)/picture.log 2>&1
 
 $(STAMPS)/eco.sum: $(DEFS)/6_final.def FORCE
-	python3 flow/stamp.py $@ $(DEFS)/6_final.def $(ECO_SCRIPTS) $(SDC_FILES) tools/tools.mk
+	python3 flow/stamp.py $@ $(DEFS)/6_final.def $(ECO_SCRIPTS) $(SDC_FILES) tools/tools.mk setting:$(ECO_TRIAL_SDC) $(ECO_TRIAL_SDC)
 
 $(DEFS)/7_eco.def: $(STAMPS)/eco.sum $(DEFS)/6_final.def
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE="$(ECO_CAP_SCALE)" ECO_TRIAL_SDC=$(abspath $(ECO_TRIAL_SDC))
 	$(call write_defs,7_eco)
 
 # The stream's technology file finds its LEFs relative to the DEF, so the ECO's DEF is
