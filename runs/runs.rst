@@ -396,3 +396,44 @@ buffers.
      - 0
      - 889,700 (cells, sign-off)
      - signoff_release.rst
+
+   * - g2-eco (commit 3515044)
+     - ECO round on g2, timed on read-back parasitics scaled per corner
+     - ECO stage: nothing to mend, DEF equal to g2's but for six filler names
+     - +0.728 (ECO's view)
+     - 0
+     - +0.056 (ECO's view, fast)
+     - n/a
+     - n/a
+     - n/a
+     - timing_closure.rst (ECO's timing view)
+   * - eco-a (commit 3515044)
+     - ECO trial on g2, hold uncertainty 0.15 ns
+     - ECO stage: 4,876 hold buffers, routed clean
+     - +0.730 (ECO's view)
+     - 0
+     - +0.098 (ECO's view, trial constraint)
+     - n/a
+     - 0
+     - n/a
+     - timing_closure.rst (ECO trials)
+   * - eco-b (commit 3515044)
+     - ECO trial on g2, hold uncertainty 0.12 ns
+     - ECO stage: 2,584 hold buffers, routed clean; whole sign-off (29 passed, ``record`` failed on the release's cell area); own checks 11 of 11 (quarter load 38.13%)
+     - +0.840 (sign-off)
+     - 0
+     - +0.155 (sign-off, fast)
+     - n/a
+     - 0
+     - 914,100 (cells, sign-off)
+     - timing_closure.rst (ECO trials)
+   * - eco-bad (commit 3515044)
+     - ECO trial on g2 with an unmeetable 0.05 ns port bound
+     - ECO stage fails (``FLW 958``), as it must
+     - -5.230 (ECO's view, trial constraint)
+     - n/a
+     - +0.056 (ECO's view)
+     - n/a
+     - n/a
+     - n/a
+     - timing_closure.rst (ECO trials), verification.rst

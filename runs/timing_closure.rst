@@ -227,11 +227,154 @@ fixed at its cause:
        ships without shapes, and on an unset variable of the stream script
      - both are set in the ECO's stream recipe
 
-After the fixes the round ends with the GDS, no routing violation and all
-44,276 decoupling cells in place. It still adds 56 hold buffers and resizes
-six cells, because the ECO's session, with the slow and fast corners loaded
-together, reads hold at the west inputs (``in_data`` into
+After the fixes the round ended with the GDS, no routing violation and all
+44,276 decoupling cells in place. It still added 56 hold buffers and resized
+six cells, reading hold at the west inputs (``in_data`` into
 ``u_clkctl.in_cap_data``) and at the east outputs 0.29 ns short, where
-sign-off reads +0.167 ns or more, one corner at a time. An ECO round must
-therefore be judged by sign-off's timing, and the release layout is the one
-before the ECO. The ECO's layout was not signed off.
+sign-off reads +0.167 ns or more. This record first put that down to the slow
+and fast corners being loaded in one session; that was wrong.
+
+The ECO's timing view (run g2-eco)
+----------------------------------
+
+The round's extraction never reached its timing: the layout tool times the
+extracted wires only once they are written to a SPEF and read back (its log
+line is kept in ``tools/``), so the round timed the routed layout without
+wires. Sessions on the release 1.3 layout (run g2), each reading the flow's
+constraints after the parasitics, show the cause and rule out the corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Worst setup (ns)
+     - Worst hold (ns)
+   * - slow and fast loaded, extraction not read back (the old round)
+     - +1.524
+     - -0.287
+   * - slow alone, extraction not read back
+     - +1.524
+     - -0.287 (slow)
+   * - fast alone, extraction not read back
+     - +2.975 (fast)
+     - -0.121
+   * - slow alone, the platform's rules read back from a SPEF
+     - +0.853
+     - +0.252 (slow)
+   * - fast alone, the same
+     - +2.757 (fast)
+     - +0.076
+   * - slow and fast loaded, the same SPEF for both
+     - +0.853
+     - +0.077
+   * - slow and fast loaded, the kit's nominal rules, capacitance scaled by
+       1.12 (slow) and 0.88 (fast) as sign-off does (the round now)
+     - +0.728
+     - +0.056
+   * - sign-off ``slack`` (``func``, ``mbist``; hold over all three modes)
+     - +0.748
+     - +0.063
+
+With the extraction read back, two corners in one session read what the two
+single-corner sessions read (within 1 ps), since neither clock of this block
+is generated or divided. The round therefore keeps both corners, so that a
+hold repair still sees the slow corner's setup. It now extracts as sign-off
+does, once with the kit's nominal rules, writes one SPEF a corner with the
+capacitance scaled, and reads each into its corner (``flow/eco.mk`` holds the
+rules and factors). It reports each corner's worst paths after the round and
+fails the stage if either check misses (``FLW 958``).
+
+On the release 1.3 layout the round now reads setup +0.728 ns and hold
++0.056 ns, 20 ps and 7 ps on the safe side of sign-off, repairs nothing
+(``FLW 950``: 0 cells new, resized or moved, 0 nets rerouted), keeps the
+44,276 decoupling cells and writes a DEF equal to the release layout's except
+for the names of six filler cells (same masters and places, named
+``FILLER_ANT_n`` in the release layout and by row in the ECO's). A round with nothing to mend therefore
+leaves the signed-off layout as it is.
+
+ECO trials (runs eco-a, eco-b, eco-bad)
+---------------------------------------
+
+To see the round mend misses, trial rounds on the release 1.3 layout read a
+trial constraint after the flow's through ``ECO_TRIAL_SDC``
+(``tests/cases/eco_trial``); the trial constraints are not the block's. Each
+started from a copy of run g2's build and ran at 8 threads; rerun from commit
+3515044, eco-a and eco-b gave the same DEF byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Trial constraint
+     - Round's hold before
+     - Repair
+     - Routing
+     - Round's slack after (setup, hold)
+   * - eco-a
+     - ``hold_wide.sdc``: hold uncertainty 0.15 ns (0.05 in the block's)
+     - -0.044 ns, 4,049 endpoints
+     - 4,876 hold buffers, 773 cells resized (+2.5% area)
+     - 9,836 nets rerouted; the router's 1,539 first-pass violations to 0,
+       25 antenna violations repaired to 0
+     - +0.730, +0.098 ns (against the trial constraint)
+   * - eco-b
+     - ``hold_small.sdc``: hold uncertainty 0.12 ns
+     - -0.014 ns, 1,358 endpoints
+     - 2,584 hold buffers, 541 cells resized (+1.3% area)
+     - 5,390 nets rerouted; 828 first-pass violations to 0, 8 antenna
+       violations repaired to 0
+     - +0.726, +0.100 ns
+   * - eco-bad
+     - ``setup_unmet.sdc``: 0.05 ns from ``in_valid`` to its registers
+     - setup -5.23 ns, 8 endpoints
+     - none possible (the repair reports it cannot meet them)
+     - no change
+     - -5.230, +0.056 ns: the stage fails (``FLW 958``)
+
+A hold miss of 14 ps brings repair of 1,358 endpoints because the repair
+aims at the flow's hold margin of 0.1 ns (``HOLD_SLACK_MARGIN``) above the
+trial constraint, and the fast corner's hold slack lies in a narrow band: over
+4,000 endpoints lie within 0.1 ns of the worst. Both repairing rounds kept
+all 44,276 decoupling cells and ended with no routing or antenna violation;
+each took under a minute.
+
+The whole sign-off on eco-b's layout (``signoff run signoff/pebble_trk.toml``
+with the ``flow`` entry pointing at a folder that links eco-b's DEF, GDS and
+synthesized netlist, in its own output folder) passed 29 checks, DRC and LVS
+included, and failed only ``record``, whose cell area (914,100 um2 against the
+release's 889,700) belongs to the release layout. Against the release 1.3
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.3 (g2)
+     - eco-b
+   * - Setup, slow corner (``func``, ``mbist``)
+     - +0.748 ns
+     - +0.840 ns
+   * - Hold, fast / typical / slow
+     - +0.063 / +0.166 / +0.297 ns
+     - +0.155 / +0.273 / +0.424 ns
+   * - Power, full-load tracking window, typical
+     - 51.42 mW
+     - 51.67 mW
+   * - Drop, VSS / VDD
+     - 1.14% / 1.00%
+     - 1.14% / 1.00%
+   * - Cell area
+     - 889,700 um2
+     - 914,100 um2
+
+The project's own checks on eco-b's layout (``make checks
+CHECKS_STAGE=final``, its own ``CHECKS_DIR``) pass 11 of 11, with the clock
+tree's 30 targets met and MBIST on its netlist 13 of 13. Quarter load rises
+to 38.13% of full-load standard-cell power (9.623 of 25.240 mW; idle 4.6%),
+against 38.00% on the release: the hold buffers toggle with the data, so
+quarter load keeps only 1.87 points of the 2 asked below its bar of 40%.
+
+The round therefore mends hold misses on the routed database, and its layout
+signs off. The release stays the layout before the ECO: eco-b's wider hold
+margin was bought with a trial constraint, and it costs the quarter-load
+margin that the specification asks for.
