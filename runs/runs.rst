@@ -385,6 +385,16 @@ buffers.
      - 0
      - 889,700 (cells, sign-off)
      - signoff_release.rst
+   * - head14 (commit 1783b1f)
+     - g2 from a clean checkout of the later main, make signoff (the same final DEF as g2)
+     - sign-off, own checks (11 of 11)
+     - +0.748 (sign-off)
+     - 0
+     - +0.063 (sign-off, fast)
+     - 0
+     - 0
+     - 889,700 (cells, sign-off)
+     - signoff_release.rst
 
    * - release-1.3
      - rel13b layout, ``--release``

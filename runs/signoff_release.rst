@@ -350,6 +350,12 @@ stopped in its sign-off (23 checks had passed, none had failed) once the later c
      - SIGNOFF PASS, 29 checks passing, ``record`` included; own checks
        11 of 11 pass, with the same figures as on ``g2``; exit status 0
        after 2,614 s
+   * - ``head14``
+     - ``make signoff`` from a clean checkout of commit 1783b1f, whose later
+       commits change only the ECO stage, ``tools/`` and documents
+     - SIGNOFF PASS, 29 checks passing, ``record`` included; the same final
+       DEF as ``g2``, byte for byte; own checks 11 of 11 pass with the same
+       figures (quarter load 38.0%, idle 4.5%); exit status 0 after 2,469 s
    * - ``release-1.3``
      - ``signoff run signoff/pebble_trk.toml --release`` on the ``rel13b`` layout
      - SIGNOFF PASS, 29 checks passing, ``record`` included (the release

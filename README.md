@@ -32,7 +32,11 @@ Against release 1.2 the rows' gaps hold 1.5 nF of decoupling cells and
 fillers widest first, placed before detailed routing, so that Activ meets the
 kit's density rules (35.20% against 35%); every other figure of the layout is
 that of release 1.2. The ECO stage and the hand-off netlist were mended for
-the decoupling cells. What remains open is listed below.
+the decoupling cells. A clean checkout of commit 1783b1f, whose commits after
+1b77a0b change only the ECO stage, `tools/` and documents, rebuilt the same
+final DEF byte for byte, and its `make signoff` again gave `SIGNOFF PASS`
+with 29 checks and the own checks 11 of 11 with the same figures (run
+`head14`). What remains open is listed below.
 
 ## Targets and results
 
