@@ -38,7 +38,14 @@ set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set_clock_gating -cells sg13g2_slgcp_1
 
-synthesize -stages $out_dir/stages
+# Synthesis prices power by the quarter-load run of the RTL (the ports' activity from the
+# start of the run), with 1% of power worth SYNTH_POWER_WEIGHT % of area; this also chooses
+# the register gates by that run.
+if {![info exists ::env(SYNTH_ACTIVITY)] || ![file exists $::env(SYNTH_ACTIVITY)]} {
+  error "synthesis needs the activity of the quarter-load run (SYNTH_ACTIVITY)"
+}
+read_activity -scope activity_tb/bench/dut -clock clk $::env(SYNTH_ACTIVITY)
+synthesize -power $::env(SYNTH_POWER_WEIGHT) -stages $out_dir/stages
 
 file mkdir $out_dir/reports
 report_cell_usage > $out_dir/reports/cells_by_unit.txt

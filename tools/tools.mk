@@ -8,7 +8,9 @@ export OPENROAD_EXE = $(LAYOUT)
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-SYNTH_RUN = taskset -c 0-7 $(SYNTHESIS) tools/synth.tcl $(1) $(2)
+# $(3): the dump of the quarter-load run whose activity synthesis prices
+SYNTH_POWER_WEIGHT = 1
+SYNTH_RUN = SYNTH_ACTIVITY=$(3) SYNTH_POWER_WEIGHT=$(SYNTH_POWER_WEIGHT) taskset -c 0-7 $(SYNTHESIS) tools/synth.tcl $(1) $(2)
 
 # cell count, slack estimate and clock-gate coverage from the synthesis log
 SYNTH_SUMMARY = grep -h "FLOW-040\|SEQ-011" $(1)
