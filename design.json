@@ -9,6 +9,7 @@
     "rtl/trk_corr_lane.sv",
     "rtl/trk_dedup.sv",
     "rtl/trk_ingest.sv",
+    "rtl/trk_isolate.sv",
     "rtl/trk_match.sv",
     "rtl/trk_mbist.sv",
     "rtl/trk_out.sv",

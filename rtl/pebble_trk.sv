@@ -28,11 +28,15 @@ module pebble_trk
   // clocks and resets
   logic clk_core;
   logic [UNITS-1:0] unit_clk;
+  logic [BANK_PAIRS-1:0] pair_req;
+  logic [BANK_PAIRS-1:0] pair_clk;
   logic [UNITS-1:0] unit_req;
   logic core_rst_n;
   logic mbist_mode;
   logic cap_valid;
   logic [31:0] cap_data;
+  logic ctl_open;
+  logic [31:0] ctl_data;
   logic xfer_pending;
 
   trk_clkctl u_clkctl (
@@ -45,10 +49,14 @@ module pebble_trk
     .in_data(in_data),
     .cap_valid(cap_valid),
     .cap_data(cap_data),
+    .ctl_open(ctl_open),
+    .ctl_data(ctl_data),
     .xfer_pending(xfer_pending),
     .unit_req(unit_req),
     .clk_core(clk_core),
     .unit_clk(unit_clk),
+    .pair_req(pair_req),
+    .pair_clk(pair_clk),
     .rst_n(core_rst_n),
     .mbist_mode(mbist_mode)
   );
@@ -96,6 +104,8 @@ module pebble_trk
     .scan_en(scan_en),
     .cap_valid(cap_valid),
     .cap_data(cap_data),
+    .ctl_open(ctl_open),
+    .ctl_data(ctl_data),
     .unit_req(ingest_req),
     .settings_pending(settings_pending),
     .sad_threshold(sad_threshold),
@@ -223,6 +233,41 @@ module pebble_trk
     unit_req[UNIT_BANKS] = track_run || cap_valid || wr_bank != 8'd0 || bank_men != 8'd0 || mbist_mode;
     unit_req[UNIT_TABLES] = track_run || mbist_mode;
   end
+
+  // Each bank pair's gate opens for the edge after a cycle with a write request or an
+  // access of its own, while the tracker runs, and for MBIST. A write request precedes
+  // the access by one cycle and an access the load of its read register, so every edge
+  // that a wrapper needs is covered (a_pair_open below).
+  always_comb begin
+    for (int pair = 0; pair < BANK_PAIRS; pair++) begin
+      pair_req[pair] = track_run || mbist_mode || (|wr_bank[2 * pair +: 2]) || (|bank_men[2 * pair +: 2]);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // every bank access and the load of its read register fall on edges that the pair's gate passes
+  for (genvar b = 0; b < BANKS; b++) begin : g_pair_check
+    always_ff @(posedge clk) begin
+      if (core_rst_n && $past(core_rst_n) && !scan_en) begin
+        if (bank_men[b]) begin
+          a_pair_open : assert (u_clkctl.pair_en[b / 2]) else $error("bank %0d accessed with its pair's clock gated", b);
+        end
+        if ($past(bank_men[b] && !bank_wen[b])) begin
+          a_pair_read : assert (u_clkctl.pair_en[b / 2]) else $error("bank %0d read register loaded with its pair's clock gated", b);
+        end
+      end
+    end
+  end
+
+  // a pair that was neither asked for nor accessed, outside tracking and MBIST, is gated
+  for (genvar pair = 0; pair < BANK_PAIRS; pair++) begin : g_pair_quiet
+    always_ff @(posedge clk) begin
+      if (core_rst_n && $past(core_rst_n) && $past(!track_run && !mbist_mode && !(|wr_bank[2 * pair +: 2]) && !(|bank_men[2 * pair +: 2]))) begin
+        a_pair_quiet : assert (!u_clkctl.pair_en[pair]) else $error("bank pair %0d clocked with no access", pair);
+      end
+    end
+  end
+`endif
 
   // track table
   logic [1:0] ttab_men;
@@ -491,14 +536,14 @@ module pebble_trk
   // window banks, row r in bank r mod 8; a channel's two banks share its write data
   // The wrappers sit behind unit gates, banks for ingest, fetch and MBIST and the templates and
   // tables for tracking and MBIST, so the north and south macros take no clock during ingest.
-  trk_sram_256x64 u_wbank0 (.clk(unit_clk[UNIT_BANKS]), .rst_n(core_rst_n), .scan_en(scan_en), .men(bank_men[0]), .wen(bank_wen[0]), .addr(bank_addr[0]), .din(wr_data[0]), .dout(bank_dout[0]), .bist_sel(bist_sel), .bist_men(bist_men_256), .bist_wen(bist_wen), .bist_addr(bist_addr), .bist_data(bist_data), .bist_cmp(bist_cmp), .bist_expect(bist_expect), .bist_fail(bist_fail[0]));
-  trk_sram_256x64 u_wbank1 (.clk(unit_clk[UNIT_BANKS]), .rst_n(core_rst_n), .scan_en(scan_en), .men(bank_men[1]), .wen(bank_wen[1]), .addr(bank_addr[1]), .din(wr_data[0]), .dout(bank_dout[1]), .bist_sel(bist_sel), .bist_men(bist_men_256), .bist_wen(bist_wen), .bist_addr(bist_addr), .bist_data(bist_data), .bist_cmp(bist_cmp), .bist_expect(bist_expect), .bist_fail(bist_fail[1]));
-  trk_sram_256x64 u_wbank2 (.clk(unit_clk[UNIT_BANKS]), .rst_n(core_rst_n), .scan_en(scan_en), .men(bank_men[2]), .wen(bank_wen[2]), .addr(bank_addr[2]), .din(wr_data[1]), .dout(bank_dout[2]), .bist_sel(bist_sel), .bist_men(bist_men_256), .bist_wen(bist_wen), .bist_addr(bist_addr), .bist_data(bist_data), .bist_cmp(bist_cmp), .bist_expect(bist_expect), .bist_fail(bist_fail[2]));
-  trk_sram_256x64 u_wbank3 (.clk(unit_clk[UNIT_BANKS]), .rst_n(core_rst_n), .scan_en(scan_en), .men(bank_men[3]), .wen(bank_wen[3]), .addr(bank_addr[3]), .din(wr_data[1]), .dout(bank_dout[3]), .bist_sel(bist_sel), .bist_men(bist_men_256), .bist_wen(bist_wen), .bist_addr(bist_addr), .bist_data(bist_data), .bist_cmp(bist_cmp), .bist_expect(bist_expect), .bist_fail(bist_fail[3]));
-  trk_sram_256x64 u_wbank4 (.clk(unit_clk[UNIT_BANKS]), .rst_n(core_rst_n), .scan_en(scan_en), .men(bank_men[4]), .wen(bank_wen[4]), .addr(bank_addr[4]), .din(wr_data[2]), .dout(bank_dout[4]), .bist_sel(bist_sel), .bist_men(bist_men_256), .bist_wen(bist_wen), .bist_addr(bist_addr), .bist_data(bist_data), .bist_cmp(bist_cmp), .bist_expect(bist_expect), .bist_fail(bist_fail[4]));
-  trk_sram_256x64 u_wbank5 (.clk(unit_clk[UNIT_BANKS]), .rst_n(core_rst_n), .scan_en(scan_en), .men(bank_men[5]), .wen(bank_wen[5]), .addr(bank_addr[5]), .din(wr_data[2]), .dout(bank_dout[5]), .bist_sel(bist_sel), .bist_men(bist_men_256), .bist_wen(bist_wen), .bist_addr(bist_addr), .bist_data(bist_data), .bist_cmp(bist_cmp), .bist_expect(bist_expect), .bist_fail(bist_fail[5]));
-  trk_sram_256x64 u_wbank6 (.clk(unit_clk[UNIT_BANKS]), .rst_n(core_rst_n), .scan_en(scan_en), .men(bank_men[6]), .wen(bank_wen[6]), .addr(bank_addr[6]), .din(wr_data[3]), .dout(bank_dout[6]), .bist_sel(bist_sel), .bist_men(bist_men_256), .bist_wen(bist_wen), .bist_addr(bist_addr), .bist_data(bist_data), .bist_cmp(bist_cmp), .bist_expect(bist_expect), .bist_fail(bist_fail[6]));
-  trk_sram_256x64 u_wbank7 (.clk(unit_clk[UNIT_BANKS]), .rst_n(core_rst_n), .scan_en(scan_en), .men(bank_men[7]), .wen(bank_wen[7]), .addr(bank_addr[7]), .din(wr_data[3]), .dout(bank_dout[7]), .bist_sel(bist_sel), .bist_men(bist_men_256), .bist_wen(bist_wen), .bist_addr(bist_addr), .bist_data(bist_data), .bist_cmp(bist_cmp), .bist_expect(bist_expect), .bist_fail(bist_fail[7]));
+  trk_sram_256x64 u_wbank0 (.clk(pair_clk[0]), .rst_n(core_rst_n), .scan_en(scan_en), .men(bank_men[0]), .wen(bank_wen[0]), .addr(bank_addr[0]), .din(wr_data[0]), .dout(bank_dout[0]), .bist_sel(bist_sel), .bist_men(bist_men_256), .bist_wen(bist_wen), .bist_addr(bist_addr), .bist_data(bist_data), .bist_cmp(bist_cmp), .bist_expect(bist_expect), .bist_fail(bist_fail[0]));
+  trk_sram_256x64 u_wbank1 (.clk(pair_clk[0]), .rst_n(core_rst_n), .scan_en(scan_en), .men(bank_men[1]), .wen(bank_wen[1]), .addr(bank_addr[1]), .din(wr_data[0]), .dout(bank_dout[1]), .bist_sel(bist_sel), .bist_men(bist_men_256), .bist_wen(bist_wen), .bist_addr(bist_addr), .bist_data(bist_data), .bist_cmp(bist_cmp), .bist_expect(bist_expect), .bist_fail(bist_fail[1]));
+  trk_sram_256x64 u_wbank2 (.clk(pair_clk[1]), .rst_n(core_rst_n), .scan_en(scan_en), .men(bank_men[2]), .wen(bank_wen[2]), .addr(bank_addr[2]), .din(wr_data[1]), .dout(bank_dout[2]), .bist_sel(bist_sel), .bist_men(bist_men_256), .bist_wen(bist_wen), .bist_addr(bist_addr), .bist_data(bist_data), .bist_cmp(bist_cmp), .bist_expect(bist_expect), .bist_fail(bist_fail[2]));
+  trk_sram_256x64 u_wbank3 (.clk(pair_clk[1]), .rst_n(core_rst_n), .scan_en(scan_en), .men(bank_men[3]), .wen(bank_wen[3]), .addr(bank_addr[3]), .din(wr_data[1]), .dout(bank_dout[3]), .bist_sel(bist_sel), .bist_men(bist_men_256), .bist_wen(bist_wen), .bist_addr(bist_addr), .bist_data(bist_data), .bist_cmp(bist_cmp), .bist_expect(bist_expect), .bist_fail(bist_fail[3]));
+  trk_sram_256x64 u_wbank4 (.clk(pair_clk[2]), .rst_n(core_rst_n), .scan_en(scan_en), .men(bank_men[4]), .wen(bank_wen[4]), .addr(bank_addr[4]), .din(wr_data[2]), .dout(bank_dout[4]), .bist_sel(bist_sel), .bist_men(bist_men_256), .bist_wen(bist_wen), .bist_addr(bist_addr), .bist_data(bist_data), .bist_cmp(bist_cmp), .bist_expect(bist_expect), .bist_fail(bist_fail[4]));
+  trk_sram_256x64 u_wbank5 (.clk(pair_clk[2]), .rst_n(core_rst_n), .scan_en(scan_en), .men(bank_men[5]), .wen(bank_wen[5]), .addr(bank_addr[5]), .din(wr_data[2]), .dout(bank_dout[5]), .bist_sel(bist_sel), .bist_men(bist_men_256), .bist_wen(bist_wen), .bist_addr(bist_addr), .bist_data(bist_data), .bist_cmp(bist_cmp), .bist_expect(bist_expect), .bist_fail(bist_fail[5]));
+  trk_sram_256x64 u_wbank6 (.clk(pair_clk[3]), .rst_n(core_rst_n), .scan_en(scan_en), .men(bank_men[6]), .wen(bank_wen[6]), .addr(bank_addr[6]), .din(wr_data[3]), .dout(bank_dout[6]), .bist_sel(bist_sel), .bist_men(bist_men_256), .bist_wen(bist_wen), .bist_addr(bist_addr), .bist_data(bist_data), .bist_cmp(bist_cmp), .bist_expect(bist_expect), .bist_fail(bist_fail[6]));
+  trk_sram_256x64 u_wbank7 (.clk(pair_clk[3]), .rst_n(core_rst_n), .scan_en(scan_en), .men(bank_men[7]), .wen(bank_wen[7]), .addr(bank_addr[7]), .din(wr_data[3]), .dout(bank_dout[7]), .bist_sel(bist_sel), .bist_men(bist_men_256), .bist_wen(bist_wen), .bist_addr(bist_addr), .bist_data(bist_data), .bist_cmp(bist_cmp), .bist_expect(bist_expect), .bist_fail(bist_fail[7]));
 
   // templates, track t row k in macro t / 32 at address (t mod 32) * 8 + k
   trk_sram_256x64 u_tmpl0 (.clk(unit_clk[UNIT_TABLES]), .rst_n(core_rst_n), .scan_en(scan_en), .men(tmpl_men[0]), .wen(tmpl_wen), .addr(tmpl_addr), .din(tmpl_din), .dout(tmpl_dout[0]), .bist_sel(bist_sel), .bist_men(bist_men_256), .bist_wen(bist_wen), .bist_addr(bist_addr), .bist_data(bist_data), .bist_cmp(bist_cmp), .bist_expect(bist_expect), .bist_fail(bist_fail[8]));

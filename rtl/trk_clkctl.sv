@@ -8,10 +8,14 @@ module trk_clkctl (
   input  logic [31:0] in_data,
   output logic cap_valid,
   output logic [31:0] cap_data,
+  input  logic ctl_open,
+  output logic [31:0] ctl_data,
   input  logic xfer_pending,
   input  logic [trk_pkg::UNITS-1:0] unit_req,
   output logic clk_core,
   output logic [trk_pkg::UNITS-1:0] unit_clk,
+  input  logic [trk_pkg::BANK_PAIRS-1:0] pair_req,
+  output logic [trk_pkg::BANK_PAIRS-1:0] pair_clk,
   output logic rst_n,
   output logic mbist_mode
 );
@@ -75,6 +79,15 @@ module trk_clkctl (
     cap_data <= in_cap_data;
   end
 
+  // The ingest unit's control reads the captured word only in its header, count and
+  // candidate states; its copy is held at zero through the data words, which are most of
+  // a frame, so that the control's logic stays still.
+  trk_isolate #(.WIDTH(32)) u_cap_iso (
+    .data(cap_data),
+    .open(ctl_open),
+    .out(ctl_data)
+  );
+
   // root gate; every gate below stays open in reset so that the gated registers see their reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,6 +124,27 @@ module trk_clkctl (
       .enable(unit_en[unit]),
       .scan_en(scan_en),
       .gclk(unit_clk[unit])
+    );
+  end
+
+  // bank pairs below the banks' unit gate, each open only for its own pair's accesses, so
+  // that during ingest the tree runs to the pair being written alone
+  logic [BANK_PAIRS-1:0] pair_en;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_en <= '1;
+    end else begin
+      pair_en <= pair_req;
+    end
+  end
+
+  for (genvar pair = 0; pair < BANK_PAIRS; pair++) begin : g_pair
+    trk_clkgate u_cg_pair (
+      .clk(unit_clk[UNIT_BANKS]),
+      .enable(pair_en[pair]),
+      .scan_en(scan_en),
+      .gclk(pair_clk[pair])
     );
   end
 

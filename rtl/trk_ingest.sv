@@ -5,6 +5,8 @@ module trk_ingest (
   input  logic scan_en,
   input  logic cap_valid,
   input  logic [31:0] cap_data,
+  output logic ctl_open,
+  input  logic [31:0] ctl_data,
   output logic unit_req,
   input  logic [21:0] settings_pending,
   output logic [13:0] sad_threshold,
@@ -77,12 +79,17 @@ module trk_ingest (
   logic clk_cand;
   logic [13:0] cand_word;
 
+  // The control reads the captured word (as ctl_data) only in the header, count and
+  // candidate states: header_ok in ARMED, count_ok and the trailer count in COUNT, the
+  // candidates in CAND and accept in COUNT. Elsewhere its copy is held at zero.
+  assign ctl_open = (state == ARMED) || (state == COUNT) || (state == CAND);
+
   // stream events
   assign word = cap_valid && !mbist_mode;
   assign idle_end = !word && (idle_count == 9'd255);
   assign idle_full = idle_count == 9'd256;
-  assign header_ok = cap_data[31:24] == HEADER_TAG;
-  assign count_ok = (cap_data[31:24] == COUNT_TAG) && (cap_data[7:0] <= 8'd16);
+  assign header_ok = ctl_data[31:24] == HEADER_TAG;
+  assign count_ok = (ctl_data[31:24] == COUNT_TAG) && (ctl_data[7:0] <= 8'd16);
   assign last_data = word_count == 12'(DATA_WORDS - 1);
   assign last_cand = cand_index == (cand_count - 5'd1);
   assign in_frame = (state == DATA) || (state == COUNT) || (state == CAND);
@@ -91,12 +98,12 @@ module trk_ingest (
   assign refuse_header = (state == ARMED) && word && !header_ok;
   assign drop_malformed = (state == COUNT) && word && !count_ok;
   assign truncate = in_frame && idle_end;
-  assign accept = word && (((state == COUNT) && count_ok && (cap_data[7:0] == 8'd0)) || ((state == CAND) && last_cand));
+  assign accept = word && (((state == COUNT) && count_ok && (ctl_data[7:0] == 8'd0)) || ((state == CAND) && last_cand));
   assign early_word = (state == BUSY) && word;
   assign early_new = early_word && (!early_seen || idle_full);
   assign done_hunt = (early_seen || early_word) && !(idle_full || idle_end);
 
-  assign header_sum = 17'(signed'(cap_data[7:0])) + 17'(pending_sum);
+  assign header_sum = 17'(signed'(ctl_data[7:0])) + 17'(pending_sum);
   assign out_of_range = effective_wide || (effective_sum > 16'sd127) || (effective_sum < -16'sd128);
 
   // clock request for the next edge
@@ -291,7 +298,7 @@ module trk_ingest (
     if (!rst_n) begin
       cand_count <= '0;
     end else if ((state == COUNT) && word && count_ok) begin
-      cand_count <= cap_data[4:0];
+      cand_count <= ctl_data[4:0];
     end
   end
 
@@ -323,7 +330,7 @@ module trk_ingest (
   );
 
   // the store sees zeros outside the candidate list, for the same reason
-  assign cand_word = cand_open ? {cap_data[21:16], cap_data[7:0]} : '0;
+  assign cand_word = cand_open ? {ctl_data[21:16], ctl_data[7:0]} : '0;
 
   always_ff @(posedge clk_cand) begin
     if ((state == CAND) && word) begin

@@ -11,6 +11,7 @@ package trk_pkg;
   localparam int BAND_ROWS = 64;
   localparam int BAND_COLS = 256;
   localparam int BANKS = 8;
+  localparam int BANK_PAIRS = BANKS / 2;
   localparam int WINDOW_ROWS = 16;
   localparam int WINDOW_COLS = 12;
   localparam int SLOTS = 64;
