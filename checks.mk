@@ -1,7 +1,9 @@
 ifeq ($(filter flow/flow.mk,$(MAKEFILE_LIST)),)
 include flow/flow.mk
 endif
+ifeq ($(filter tools/sim.mk,$(MAKEFILE_LIST)),)
 include tools/sim.mk
+endif
 
 CHECKS_STAGE ?= placed
 CHECKS_DIR := build/checks
@@ -207,10 +209,16 @@ $(CHECKS_DIR)/final/pebble_trk.spef: $(CHECKS_DEF) scripts/extract.tcl
 	  > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; exit 1)
 	mv $@.part $@
 
+# Release 1.4 targets beside the specification's limits (Power, in the specification):
+# quarter load at most 37% of full and 8.57 mW of standard cells, full load and idle no
+# higher than release 1.3's 25.07 and 1.131 mW.
+POWER_TARGETS := --quarter-target 37 --cells-max-mw quarter=8.57 --cells-max-mw full=25.07 --cells-max-mw idle=1.131
+
 # standard-cell ratios over whole frames, and the power of each unit
 check-power: $(foreach workload,$(CHECKS_WORKLOADS),$(CHECKS_OUT)/power/$(workload).log)
 	$(CHECKS_PYTHON) scripts/power_ratio.py $(foreach workload,$(CHECKS_WORKLOADS),--$(workload) $(CHECKS_OUT)/power/$(workload).log) \
-	  $(foreach workload,$(CHECKS_WORKLOADS),--instances $(workload)=$(CHECKS_OUT)/power/$(workload).tsv) \
+	  $(foreach workload,$(CHECKS_WORKLOADS),--instances $(workload)=$(CHECKS_OUT)/power/$(workload).tsv) $(POWER_TARGETS) \
+	  --pending signoff/pending \
 	  | tee $(CHECKS_OUT)/power/summary.txt; test $${PIPESTATUS[0]} -eq 0
 
 check-power-bad:
@@ -219,6 +227,16 @@ check-power-bad:
 	! $(CHECKS_PYTHON) scripts/power_ratio.py $(foreach workload,$(CHECKS_WORKLOADS),--$(workload) tests/cases/power_passive_bad/$(workload).log \
 	  --instances $(workload)=tests/cases/power_passive_bad/$(workload).tsv)
 	@echo "power ratio failed on the tables with a clock buffer among the cells without outputs, as it must"
+	mkdir -p $(CHECKS_DIR)/bad
+	$(CHECKS_PYTHON) scripts/power_ratio.py $(foreach workload,$(CHECKS_WORKLOADS),--$(workload) tests/cases/power_target_bad/$(workload).log) \
+	  $(POWER_TARGETS) > $(CHECKS_DIR)/bad/power_target.txt; test $$? -eq 1
+	grep -qx 'PASS power quarter: .*' $(CHECKS_DIR)/bad/power_target.txt
+	grep -qx 'PASS power idle: .*' $(CHECKS_DIR)/bad/power_target.txt
+	grep -qx 'FAIL target quarter share: .*' $(CHECKS_DIR)/bad/power_target.txt
+	grep -qx 'FAIL target quarter cells: .*' $(CHECKS_DIR)/bad/power_target.txt
+	grep -qx 'FAIL target full cells: .*' $(CHECKS_DIR)/bad/power_target.txt
+	grep -qx 'FAIL target idle cells: .*' $(CHECKS_DIR)/bad/power_target.txt
+	@echo "each release target of power failed on the reports above them, within the specification's limits, as it must"
 
 # macro enable-cycles over the same windows
 check-enables: $(foreach workload,$(CHECKS_WORKLOADS),$(CHECKS_OUT)/sim/$(workload).vcd)

@@ -43,6 +43,9 @@ export POST_PDN_TCL = $(FLOW_DIR)supply_pins.tcl
 export ARRAY_LANES = 8
 export ARRAY_X = 1280 2440
 export ARRAY_Y = 990 1224
+# the delay registers of the captured word on the spine, core coordinates in um
+export DELAY_X = 790 900
+export DELAY_Y = 360 520
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -54,6 +57,10 @@ export REMOVE_ABC_BUFFERS = 0
 export PLACE_DENSITY = 0.38
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Timing-driven placement weights nets by slack but keeps none of its own repairs, which it
+# made while the cells were still heaped (overflow 0.3: 10% more area in buffers and 77% more
+# wire in one step); the resize stage buffers the final placement instead.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_RING_CHAIN = 7
@@ -72,6 +79,9 @@ export CTS_MACRO_EARLY = 0.7
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   $(CTS_TREE_ARGS)
+# The ring clock's tree is built again after the core clock's, in a call of its own
+# (flow/post_cts.tcl), so that its balance follows the ring's own sinks.
+export CTS_RING_ARGS = -clk_nets ring_clk
 export PRE_CTS_TCL = $(FLOW_DIR)pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl

@@ -1,4 +1,7 @@
 include tools/tools.mk
+ifeq ($(filter tools/sim.mk,$(MAKEFILE_LIST)),)
+include tools/sim.mk
+endif
 include flow/eco.mk
 
 FLOW_BUILD := build/flow
@@ -79,13 +82,32 @@ flow-final: $(DEFS)/6_final.def $(FINAL)/pebble_trk.gds $(FINAL)/pebble_trk.v $(
 flow-eco: $(DEFS)/7_eco.def $(FINAL)/pebble_trk_eco.gds $(FINAL)/pebble_trk_eco.v
 flow-picture: $(FLOW_BUILD)/pebble_trk_placed.png
 
-$(STAMPS)/synth.sum: FORCE
-	python3 flow/stamp.py $@ $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES)
+# Synthesis prices power by the activity of the quarter-load run of the RTL, from its start
+# to the end of its measured frame (Power, in the specification).
+ACTIVITY := $(FLOW_BUILD)/synth/activity.vcd
+ACTIVITY_FILES := $(RTL_FILES) tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  tb/models/sg13g2_slgcp_1.v tb/pebble_trk_tb.sv tb/activity_tb.sv
+ACTIVITY_CASE := $(wildcard tests/cases/quarter_load/*.hex)
 
-$(NETLIST): $(STAMPS)/synth.sum
+$(STAMPS)/synth.sum: FORCE
+	python3 flow/stamp.py $@ $(RTL_FILES) tools/synth.tcl tools/tools.mk tools/sim.mk $(SDC_FILES) $(ACTIVITY_FILES) $(ACTIVITY_CASE) \
+	  scripts/sim_window.py
+
+$(ACTIVITY): $(STAMPS)/synth.sum
+	mkdir -p $(@D)
+	printf '%s\n' $(ACTIVITY_FILES) > $(@D)/activity.f
+	$(SIM_RUN) $(call SIM_FILES,$(@D)/activity.f) $(call SIM_TOP,activity_tb) +test=quarter_load \
+	  > $(@D)/activity_figures.log 2>&1 || (tail -20 $(@D)/activity_figures.log; exit 1)
+	window="$$(python3 scripts/sim_window.py $(@D)/activity_figures.log frame_start_ns frame_end_ns | sed 's/+from_ns=[0-9.]*/+from_ns=0/')" && \
+	$(SIM_RUN) $(call SIM_FILES,$(@D)/activity.f) $(call SIM_TOP,activity_tb) +test=quarter_load $$window +vcd=$@.part \
+	  > $(@D)/activity.log 2>&1 || (tail -20 $(@D)/activity.log; exit 1)
+	grep -q '^ACTIVITY window 0.0 to' $(@D)/activity.log
+	mv $@.part $@
+
+$(NETLIST): $(STAMPS)/synth.sum $(ACTIVITY)
 	mkdir -p $(FLOW_BUILD)/synth
 	printf '%s\n' $(RTL_FILES) > $(FLOW_BUILD)/synth/sources.f
-	SDC_FILE=$(FLOW_SDC) $(call SYNTH_RUN,$(FLOW_BUILD)/synth/sources.f,$(FLOW_BUILD)/synth) \
+	SDC_FILE=$(FLOW_SDC) $(call SYNTH_RUN,$(FLOW_BUILD)/synth/sources.f,$(FLOW_BUILD)/synth,$(ACTIVITY)) \
 	  > $(FLOW_BUILD)/synth/synth.log 2>&1 || (tail -20 $(FLOW_BUILD)/synth/synth.log; exit 1)
 	$(call SYNTH_SUMMARY,$(FLOW_BUILD)/synth/synth.log)
 	python3 flow/unit_counts.py $(NETLIST) > $(FLOW_BUILD)/synth/reports/units.txt

@@ -1,3 +1,8 @@
+# The ring clock's tree again, in a call of its own, so that it follows the ring's own
+# sinks (Clock tree, in the specification); the new buffers are then legalized.
+clock_tree_synthesis {*}$::env(CTS_ARGS) {*}$::env(CTS_RING_ARGS)
+detailed_placement
+
 set ::clock_tree_built 1
 source $::env(PEBBLE_SDC)
 

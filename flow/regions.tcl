@@ -53,3 +53,26 @@ if {[info exists ::env(WINDOW_X)] && $::env(WINDOW_X) ne ""} {
   }
   utl::info FLW 941 "window: $count cells in x $window_west to $window_east, y $window_south to $window_north (core)"
 }
+
+# The delay registers of the captured word stay on the spine beside the bank channels,
+# whose registers load the word, rather than being drawn east by the ingest unit's control.
+if {[info exists ::env(DELAY_X)] && $::env(DELAY_X) ne ""} {
+  lassign $::env(DELAY_X) delay_west delay_east
+  lassign $::env(DELAY_Y) delay_south delay_north
+  set region [odb::dbRegion_create $block delay]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round(($core_x + $delay_west) * $dbu)}] [expr {round(($core_y + $delay_south) * $dbu)}] \
+    [expr {round(($core_x + $delay_east) * $dbu)}] [expr {round(($core_y + $delay_north) * $dbu)}]
+  set group [odb::dbGroup_create $region delay]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match u_clkctl.cap_data* [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count < 32} {
+    utl::error FLW 944 "delay registers: $count cells, fewer than the 32 bits of the captured word"
+  }
+  utl::info FLW 943 "delay registers: $count cells in x $delay_west to $delay_east, y $delay_south to $delay_north (core)"
+}

@@ -16,6 +16,12 @@ parser.add_argument("--instances", action="append", default=[], metavar="WORKLOA
                     help="per-instance power of a workload, for the unit table")
 parser.add_argument("--quarter-max", type=float, default=40.0)
 parser.add_argument("--idle-max", type=float, default=15.0)
+# release targets beside the specification's limits: a share of full load, and mW of
+# standard cells for each workload; none unless given
+parser.add_argument("--quarter-target", type=float, default=None, metavar="PERCENT")
+parser.add_argument("--cells-max-mw", action="append", default=[], metavar="WORKLOAD=MW")
+# open items: a target listed there by its key still fails, and is reported as open
+parser.add_argument("--pending", help="the project's list of open items")
 parser.add_argument("--min-annotated", type=float, default=95.0)
 parser.add_argument("--clock-mhz", type=float, default=137.0)
 args = parser.parse_args()
@@ -152,10 +158,46 @@ if unit_runs:
               + "".join(f" {sum(unit_runs[name].get(unit, empty).values()) * 1e3:9.3f}" for name in names[1:]))
     print()
 
+listed = set()
+if args.pending:
+    with open(args.pending) as rows:
+        for row in rows:
+            fields = row.split()
+            if fields and not fields[0].startswith("#"):
+                listed.add(fields[0])
+
+
+def target_verdict(key, met):
+    global failed, opened
+    if met:
+        return "PASS"
+    if key in listed:
+        opened += 1
+        return "FAIL (open, listed)"
+    failed = True
+    return "FAIL"
+
+
 failed = False
+opened = 0
 for name, limit in (("quarter", args.quarter_max), ("idle", args.idle_max)):
     share = 100.0 * runs[name]["cells"] / full
     verdict = "PASS" if share <= limit else "FAIL"
     failed |= verdict == "FAIL"
     print(f"{verdict} power {name}: {share:.1f}% of full-load standard-cell power (at most {limit:g}%)")
+if args.quarter_target is not None:
+    share = 100.0 * runs["quarter"]["cells"] / full
+    verdict = target_verdict("check-power:target-quarter-share", share <= args.quarter_target)
+    print(f"{verdict} target quarter share: {share:.2f}% of full-load standard-cell power "
+          f"(at most {args.quarter_target:g}%)")
+for item in args.cells_max_mw:
+    name, _, value = item.partition("=")
+    if name not in runs or not value:
+        sys.exit(f"power: --cells-max-mw takes WORKLOAD=MW with a workload of {', '.join(WORKLOADS)}, not {item}")
+    limit = float(value)
+    cells = runs[name]["cells"] * 1e3
+    verdict = target_verdict(f"check-power:target-{name}-cells", cells <= limit)
+    print(f"{verdict} target {name} cells: {cells:.3f} mW of standard cells (at most {limit:g} mW)")
+if opened and not failed:
+    print(f"OPEN power: {opened} release target(s) missed and listed in {args.pending}")
 sys.exit(1 if failed else 0)

@@ -13,6 +13,21 @@ gds = "$flow/final/pebble_trk.gds"
 [decks]
 extra_rules = false
 
+# Release 1.4: no more power than release 1.3 over the full-load tracking window, setup
+# slack of at least 5% of the period at the slow corner, and hold no thinner than release
+# 1.3's at the fast corner.
+[[goal]]
+figure = "power_mw"
+max = 51.42
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.365
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.063
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
