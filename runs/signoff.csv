@@ -6,17 +6,17 @@ pebble_trk,bench_latency_cycles,10
 pebble_trk,bench_passes,6
 pebble_trk,bench_track_end_ns,217682
 pebble_trk,bench_track_start_ns,194965
-pebble_trk,cell_area_um2,889704
+pebble_trk,cell_area_um2,871159
 pebble_trk,core_area_um2,3.64607e+06
 pebble_trk,cycles_per_pass,8
 pebble_trk,die_area_um2,3.71432e+06
-pebble_trk,excepted_endpoints,3098
+pebble_trk,excepted_endpoints,3106
 pebble_trk,exceptions,15
-pebble_trk,hold_slack_ns,0.063124
+pebble_trk,hold_slack_ns,0.091906
 pebble_trk,max_delays_ns,47.3
 pebble_trk,period_ns,7.3
-pebble_trk,power_mw,51.416
-pebble_trk,setup_slack_ns,0.747883
-pebble_trk,synth_cells,38256
-pebble_trk,timed_endpoints,53342
-pebble_trk,wire_length_um,4.58817e+06
+pebble_trk,power_mw,47.2473
+pebble_trk,setup_slack_ns,0.513369
+pebble_trk,synth_cells,37606
+pebble_trk,timed_endpoints,51833
+pebble_trk,wire_length_um,4.56816e+06
