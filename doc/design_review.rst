@@ -11,7 +11,11 @@ gave three cases (R4-1 to R4-3). The ingest's data isolation and the
 placement of the named gates before the scan stitch and the tree were reviewed
 the same way, and gave three cases (R5-1 to R5-3). The decoupling cells for the
 Activ density, with the power check's change for them, were reviewed the same
-way and gave eight cases (R6-1 to R6-8). Each row gives the failing case, its severity,
+way and gave eight cases (R6-1 to R6-8). The power recovery of release 1.4
+(the bank pair gates, the isolation of the ingest control's reads, the tree
+plan for synthesis's register gates, the ring's rebuilt tree and the input
+stage's regions) was reviewed the same way and gave seven cases (R7-1 to
+R7-7). Each row gives the failing case, its severity,
 the fix, and the test or run that covers it. Bench runs are named by their
 ``+test`` argument.
 
@@ -369,3 +373,70 @@ the fix, and the test or run that covers it. Bench runs are named by their
      - Only fill cells are left out now; the views were written again and
        read back.
      - ``make handoff`` on run g2
+   * - R7-1
+     - Synthesis flattens the isolation of the control's reads: the netlist
+       has no isolation cells, the AND with the state is merged into the
+       control's gates 1,010 to 1,190 um east, and 15 bits of the captured
+       word still drive about 1.1 mm of wire on every data word, while the
+       specification said they stay still. The region's message only
+       counted its cells, so the empty match went unseen.
+     - serious
+     - The specification now says that the control's logic stays still and
+       the wires do not. A trial that kept the isolation as cells beside the
+       delay registers (run e17) drew more (8.345 mW at quarter load, 36.8%)
+       and left 6 tracks of global-route overflow, so it was not kept. The
+       region holds the delay registers alone, and the flow stops if it
+       finds fewer than 32 cells.
+     - runs e14, e17, r14 (``FLW 943``, ``FLW 944``)
+   * - R7-2
+     - The new 37% target fails on the only layout of this RTL (run e14:
+       37.37%).
+     - serious
+     - The capture registers at the pins were dropped (R7-4); the release
+       layout meets 37% (36.59%, run r14).
+     - ``check-power`` on run r14
+   * - R7-3
+     - The pair assertions checked the request, not the gate's enable, and
+       only at the access: gate enables rotated by one pair failed 11 bench
+       runs with neither assertion firing, and gates that never close passed
+       every run.
+     - minor
+     - The assertions now read the pair gate's enable flop at each access
+       and each read register load, and check that a pair with no request
+       in the cycle before is gated. Rotated enables and gates that never
+       close each fail the bench on them.
+     - every bench run
+   * - R7-4
+     - The capture region also took ``in_cap_valid``, the delay gate's enable
+       flop, 724 um from its gate.
+     - minor
+     - The capture region was dropped: it drew the free clock 1,350 um west
+       and left 374 tracks of global-route overflow in the channel where
+       ``in_*`` enter.
+     - runs e11, r14
+   * - R7-5
+     - The clock-tree derivation did not add up: the longest path listed 14
+       stages and gave 2.84 ns, not 15 and 2.7; the widest register gate
+       lies under the array gate; the bank macros' branch has 10 stages with
+       its pair gate; the section still counted 38 named gates; the island's
+       33 pins are 21 flops and 12 gates.
+     - minor
+     - Corrected in Clock tree; the targets are 10 to 17 stages and 2.8 ns
+       at slow (1.85 and 1.26 ns at typical and fast).
+     - ``check-clock-tree`` on run r14
+   * - R7-6
+     - The second ring call rebuilds only the part above the ring's three
+       register gates; the 18 buffers below them come from the first call.
+     - minor
+     - The specification says so, and the buffer split and stages were
+       derived for it. Building the ring first and ``clk`` with
+       ``-clk_nets clk`` was not taken: that leaves the nets behind the gates
+       unbuilt (trial e1: 230 buffers and up to 199 stages on ``clk``).
+     - ``check-clock-tree`` on run r14
+   * - R7-7
+     - During ingest the banks' unit gate still drives the branch down the
+       column to all four pair gates; only the trees below three pairs stop.
+     - minor
+     - Reworded in Clocks and clock gating; the saving is measured (the bank
+       column's tree at quarter load 0.40 mW in e7, 0.15 mW in e9).
+     - Power record (Release 1.4)

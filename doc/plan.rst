@@ -511,14 +511,23 @@ unit has its own gate below the root, and register gates below the unit gates
 stop the wide register groups. The macro wrappers sit below two unit gates of
 their own, one for the banks (open for ingest, fetch and MBIST) and one for the
 template and table macros (open for tracking and MBIST), so that the clock
-tree toward the north and south macros is still during ingest. Each macro has
+tree toward the north and south macros is still during ingest. Below the
+banks' unit gate each facing pair of banks has a gate of its own, which opens
+for the edge after a cycle with a write request or an access of that pair,
+while the tracker runs and for MBIST. Ingest writes one bank at a time, so
+during ingest the branch down the bank column still runs to the four pair
+gates, but only the tree below the pair being written runs beyond them. A
+write request comes one cycle before its access, and an access one cycle
+before the load of its read register, so every edge that a wrapper needs is
+passed. RTL assertions check each access and each read register load against
+the pair gate's enable, and that a pair with no request stays gated. Each macro has
 its own gate below these, whose output drives both ``A_CLK`` and
 ``A_BIST_CLK``, and ``A_MEN`` is asserted only in a cycle that
-reads or writes, and never while ``scan_en`` is high. The 38 gates named in
-the RTL other than the macro gates (root, unit, delay, ingest channel and
-candidate, and each wrapper's read and collar gates) take their enable from a
-flop beside the gate, and the register gates from synthesis and the macro
-gates from logic. Every gate is sg13g2_slgcp_1, with its scan enable on ``scan_en``.
+reads or writes, and never while ``scan_en`` is high. The 42 gates named in
+the RTL other than the macro gates (root, unit, bank pair, delay, ingest
+channel and candidate, and each wrapper's read and collar gates) take their
+enable from a flop beside the gate, and the register gates from synthesis and
+the macro gates from logic. Every gate is sg13g2_slgcp_1, with its scan enable on ``scan_en``.
 
 Clock tree
 ~~~~~~~~~~
@@ -526,12 +535,14 @@ Clock tree
 The tree of ``clk`` is built below the gates, which are placed first. Each
 gate is moved to the centroid of the clock pins that it drives, the lowest
 level first, so that a unit gate sees where its register gates ended up and
-the root gate sees its unit gates. The 38 named gates take their enable flop
+the root gate sees its unit gates. The 42 named gates take their enable flop
 along, with any inverter or buffer between them, and these gates and cells are
 then locked, so that the tree is built to this placement and timing repair
 keeps each flop beside its gate. The root gate then sits near the
 middle of the core, and the trunk runs from the north clock pin, about 800 um
-away, down to it. The gate counts, from the netlist after synthesis, are:
+away, down to it. Synthesis chooses the register gates by the quarter-load run
+(Power), which groups the enables into fewer and wider gates. The gate counts,
+from the netlist after synthesis, are:
 
 .. list-table::
    :header-rows: 1
@@ -544,24 +555,28 @@ away, down to it. The gate counts, from the netlist after synthesis, are:
      - 7 unit gates
    * - unit gates
      - 7
-     - 24 (tables) to 1,074 (tracking), 1,817 in all
+     - 4 (banks: the pair gates) to 853 (tracking), 1,275 in all
+   * - bank pair gates
+     - 4
+     - 12 (two wrappers' macro, read and collar gates and flops)
    * - macro, read and collar gates of the 12 macro wrappers
      - 36
-     - 2, 64 and 13 to 15
+     - 2 to 64, 968 in all
    * - ingest channel and candidate gates
      - 5
-     - 13 to 48 register gates
+     - 16
    * - register gates from synthesis, below the unit gates
-     - 1,111
-     - 3 to 5 flops
+     - 619
+     - 2 to 512; 561 of them drive 5 flops or fewer, and 58 drive 2,833
    * - always-on delay gate and register gates on ``clk``
-     - 21
-     - 3 to 32 flops
+     - 11
+     - 4 to 63
    * - register gates from synthesis on ``ring_clk``
-     - 19
-     - 3 to 5 flops
+     - 3
+     - 22 to 42
 
-The always-on island has 148 flops on ``clk`` outside the root gate.
+The always-on island has 21 flops and 12 gates on ``clk`` outside the root
+gate.
 
 The tree uses buffers only, so that every clock pin sees the same edge of
 ``clk``, and the builder sizes them by load. Its slew aim follows from the
@@ -570,7 +585,8 @@ transitions are about 1.55 times their typical ones, so the tree aims at 0.2
 ns at the slow corner (about 0.13 ns at typical). A register gate, whose
 output transition at slow rises by about 6.2 ns per pF, reaches 0.2 ns at 29
 fF, that is five flop clock pins of 2.75 fF and about 100 um of wire, so a
-gate whose flops need more wire gets one leaf buffer. Repeater spacing follows
+gate whose flops need more wire gets one leaf buffer, and a wider gate a tree
+of its own. Repeater spacing follows
 from the wire. On the clock wire of the placement estimate (2.49 ohm and
 0.145 fF per um), a sg13g2_buf_8 whose own output transition at slow is about
 0.12 ns, loaded by eight cells of its kind, reaches 0.2 ns after about 330 um.
@@ -581,52 +597,65 @@ gate. The builder is given no fixed buffer distance: with one of 330 um it
 repeated every branch at that spacing and built twice the buffers. A leaf buffer takes up to 8 sinks, the Liberty
 fanout limit. The sinks of one gate are spread over the gate's unit, 20 to 40
 um apart, and the builder limits a leaf's span, so a leaf takes about five of
-them on average.
+them on average; the flops of one wide register gate lie together, and its
+leaves take eight.
 
 .. list-table::
    :header-rows: 1
 
    * - Part of the tree
      - Expected buffers
-   * - trunk, the island's 43 clock pins, and the delay that brings the island
+   * - trunk, the island's clock pins, and the delay that brings the island
        to the insertion of the gated flops (about 1.5 ns at 0.1 ns a buffer)
      - 30
    * - below the root gate: repeaters to the 7 unit gates, and delay for the
        small units, whose trees are two or three levels shallower
      - 14
-   * - below the unit gates: 1,817 clock pins at five a leaf and eight a
-       level, with repeaters on the bank and table branches that span the
-       core's height
-     - 420
+   * - below the unit gates: 1,275 clock pins at five a leaf and eight a
+       level
+     - 290
    * - below the read gates (12 x 64 flops along a 784 um channel)
      - 180
-   * - below the collar, channel and candidate gates
+   * - below the collar, pair, channel and candidate gates
      - 80
-   * - leaf buffers below register gates whose flops need more than 100 um of
-       wire (about one in five)
-     - 225
+   * - below the 58 wide register gates: 2,833 flops at eight a leaf and eight
+       a level
+     - 410
+   * - leaf buffers below the narrow register gates whose flops need more
+       than 100 um of wire (about one in five of 561)
+     - 115
    * - total for ``clk``
-     - 950
+     - 1,120
 
 The longest ordinary path from the clock pin to a flop passes the trunk
-buffer, a buffer at the root, the root gate, a buffer, a unit gate, four levels below it (1,074
-sinks at five a leaf and eight a level), a register gate and its leaf buffer,
-and balancing delay of two or three buffers, so 13 stages. The island's flops
-reach the same insertion through a chain of delay buffers and take up to 15.
+buffer, a buffer at the root, the root gate, a buffer, a unit gate, three or
+four levels below it (261 sinks of the array gate, 853 of the tracking gate,
+at five a leaf and eight a level), a register gate, up to three levels below
+it (the array's widest gate drives 512 flops at eight a leaf) and a buffer of
+balance, so 14 stages, 11 of them buffers. The island's flops reach the same
+insertion through a chain of delay buffers and take up to 17.
 At the slow corner a buffer stage with its fanout and wire takes about 0.19 ns
 and a gate about 0.25 ns (the cells' delay tables at 30 to 100 fF), so the
-insertion delay is about 2.7 ns. The cells' delays at the typical and fast
-corners are about 0.66 and 0.45 of those at slow, which gives 1.8 and 1.2 ns. The 24 macro clock pins
+insertion delay is about 2.8 ns. The cells' delays at the typical and fast
+corners are about 0.66 and 0.45 of those at slow, which gives 1.85 and 1.26 ns. The 24 macro clock pins
 are asked for 0.7 ns earlier than the flops, which the builder turns into a
-shorter branch of 8 stages and about 2.0 ns at the slow corner. The early edge gives ``A_DIN`` its hold
+shorter branch of about 2.0 ns at the slow corner: 8 stages to the template
+and table macros, and 10 to the banks, whose pair gate and its buffer add two. The early edge gives ``A_DIN`` its hold
 at the macro and starts the 5.29 ns read sooner, and at the fast corner the
-branch still arrives about 0.2 ns ahead of the flops. ``ring_clk`` has 70
-flops and 19 register gates on its own tree in the ring. At five a leaf that
-takes 18 leaves, 3 buffers above them and one at the pin, and a few buffers
-match the ungated flops to the gates' delay, so about 28 buffers, 5 stages
-and 0.95 ns at slow. The ring's buffers drive light loads, where the fast
-corner's delays are about 0.49 of the slow ones rather than 0.45, so its
-insertion is about 0.63 ns at typical and 0.47 ns at fast.
+branch still arrives about 0.2 ns ahead of the flops.
+
+``ring_clk`` has 70 flops and 3 register gates (86 flops) on its own tree in
+the ring. The part of its tree above the register gates is built a second
+time, in a call of its own, after the tree of ``clk``: built together with
+``clk``, the builder's balance of the ring's gates against its ungated flops
+depended on the rest of the call, and the ring's buffer count ranged from 26
+to 61 on the same sinks. Built alone, that part follows the ring's own sinks.
+The trees below the three gates stay as the first call built them. The 73
+pins above the gates at five a leaf take 15 leaves, 2 buffers above them and
+one at the pin. The gates' 86 flops at eight a leaf take 12 leaves, and 2
+more buffers in the widest gate, so about 32 buffers in all. The ungated flops
+sit 4 buffers below the pin and the gated ones 5 stages down with their gate
+and its leaf, about 0.9 ns at slow, 0.59 ns at typical and 0.41 ns at fast.
 
 The project's clock-tree check holds the routed layout to the totals, the
 longest path and the insertion delay of each clock, within 20%, and to the
@@ -666,7 +695,10 @@ the horizontal layers. Each lane has an inclusive placement region of its own,
 145 um wide and 234 um tall, between 1,280 um and 2,440 um from the core's
 west edge. The regions stop 13 um short of the template macros' keep-out,
 so that the macros' gates, read registers and collars keep a strip of rows
-along the pin edge. The placer is free
+along the pin edge. A small inclusive region keeps the delay registers of
+the captured word on the spine just east of the banks (core x 790 to 900 um,
+y 360 to 520 um), beside the bank channels whose registers load the word,
+where the ingest unit's control would otherwise draw them east. The placer is free
 elsewhere: it keeps the window buffer between the bank channels and the
 array, and the best-match and duplicate logic toward the record registers. ``u_tmpl0`` and ``u_tmpl1`` lie along the north edge with their pins
 down and the north pins in the gap between them, and ``u_ttab0`` and
@@ -784,6 +816,28 @@ from loading it, but a flop's data input still draws power at each change.
 Each channel therefore sees zeros outside its own write (while its arm flag is
 clear), and the candidate store sees zeros while no candidate list is open, so
 480 flops follow only the words that they load.
+
+The ingest unit's control (header, count and candidate logic) reads the
+captured word only in its header, count and candidate states. Its reads pass
+an isolation that holds them at zero in every other state, so that its
+comparators, adders and candidate inputs stay still through the 4,096 data
+words of a band. Synthesis merges the isolation into the control's first
+gates, which lie near the predictor and the ring that take its results, so
+the word's own wires still run to them.
+
+Synthesis prices power by the activity of the quarter-load run of the RTL,
+from its start to the end of its measured frame, with 1% of power worth 1% of
+area, and chooses the register gates by that run: 619 gates below the unit
+gates instead of 1,111, with the registers that are idle together behind one
+gate (Clock tree).
+
+During ingest the bank column's tree runs only to the pair being written,
+through the bank pair gates (Clocks and clock gating).
+
+Release 1.4 holds quarter load to at most 37% of full load and 8.57 mW of
+standard cells, and full load and idle to no more than release 1.3's 25.07 and
+1.131 mW (typical corner, whole frames); the project's power check holds
+these beside the 40% and 15% above.
 
 Decoupling cells for the kit's Activ density (Floorplan) add leakage to every
 workload, so they raise the quarter-load and idle ratios. Each nF of them

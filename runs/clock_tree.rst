@@ -262,3 +262,86 @@ Unchecked
 The check reads nominal arrivals on one extraction, so its skews differ
 slightly from the sign-off's derated figures. The macros' ``A_BIST_CLK`` pins
 have no clock role in the macros' Liberty and get no arrival.
+
+Release 1.4
+-----------
+
+Synthesis now chooses the register gates by the quarter-load run (Power, in
+the specification): 632 gates for 5,228 bits instead of 1,150 for 5,192. The
+561 narrow ones still drive five flops or fewer, and 58 wide ones drive 2,833
+flops, with trees of their own below them. Below the banks' unit gate four
+bank pair gates were added. The specification's derivation was redone for
+this structure (Clock tree), and the targets changed with it: ``clk`` 1,120
+buffers (950 before), 10 to 17 stages (8 to 15), 2.8 ns of insertion at slow
+(2.7), and ``ring_clk`` 32 buffers (28), 4 to 5 stages (5), 0.9 ns at slow
+(0.95).
+
+The ring's buffer count had ranged from 26 to 61 with its sinks in place. In
+trials of the tree step alone on the placements of runs g2 and e2, at 3
+threads, the ring built in the same call as ``clk`` had 26 and 45 buffers.
+Rebuilt afterwards in a call of its own (``-clk_nets ring_clk``), which
+replaces the part above its register gates, it had 22 and 18, with the same
+insertion and 70 ps of skew. The count then follows the ring's own sinks, so
+the flow rebuilds that part after the tree of ``clk`` (``flow/post_cts.tcl``).
+Rebuilt with the delay behind the gates left out of the balance, the part
+had 17 and 18 buffers, but on the routed layout of run e4 0.31 ns of skew
+over the ring's flops and 0.28 ns over its port registers (the sign-off
+allows 0.3), so the balance was kept. On the routed layouts of
+the runs that followed, the ring had 33 to 37 buffers in all, 15 to 19 of
+them from the second call.
+
+Gate centroids weighted by the clock pins below each gate, trial i4 of the
+record above, were tried again on two placements (runs e5 and e13). Both
+drew more than the same placement without them: e5 built 1,007 buffers against
+960, and e13 built 1,247 against 1,271 but drew 0.18 mW more in the tree at
+quarter load. They were dropped again.
+
+Figures of the release 1.4 layout (run ``r14``, own check, nominal arrivals,
+one extraction, each corner in a session of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``clk``
+     - Target
+     - ``ring_clk``
+     - Target
+   * - buffers
+     - 1,205
+     - 1,120
+     - 35
+     - 32
+   * - stages
+     - 10 to 17
+     - 10 to 17
+     - 4 to 5
+     - 4 to 5
+   * - insertion at slow (ns)
+     - 1.84 to 2.68
+     - 2.0 to 2.8
+     - 0.88 to 0.94
+     - 0.9
+   * - insertion at typical (ns)
+     - 1.21 to 1.75
+     - 1.3 to 1.85
+     - 0.58 to 0.63
+     - 0.59
+   * - insertion at fast (ns)
+     - 0.85 to 1.21
+     - 0.9 to 1.26
+     - 0.41 to 0.44
+     - 0.41
+   * - skew over all flops, slow (ns)
+     - 0.350
+     - at most 0.5
+     - 0.064
+     - at most 0.1
+   * - skew over port registers, slow (ns)
+     - 0.184
+     - at most 0.3
+     - 0.056
+     - at most 0.1
+
+All 30 targets are met within 20%. The tree draws 5.88 mW at full load over
+whole frames, against 8.20 mW in release 1.3 (Power record).

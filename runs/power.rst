@@ -965,3 +965,349 @@ per-instance table, which holds each group to the report's, therefore missed
 the table now gives such cells the group ``passive``, and the ratio script
 moves their power from the report's Clock group to the other cells and prints
 it.
+
+Release 1.4
+-----------
+
+Release 1.3 kept quarter load 2.00 points under its bar on an estimate that
+leaves out glitches. Release 1.4 asked for at most 8.57 mW of standard cells
+at quarter load and at most 37% of full load, with full load, idle and the
+sign-off's power no higher than release 1.3's. The per-phase split of release
+1.3 named three places: the top level's repair buffers, the clock tree, and
+the ingest that both loads pay. Each trial below is a routed layout, measured
+as the release is (``check-power``, whole frames, typical corner, extracted
+parasitics). The trials were built from uncommitted changes on commit
+f1eb22b, and the release layout is run ``r14`` of commit 46b1d16.
+
+.. list-table:: Trials, standard-cell power of whole frames (mW)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Full
+     - Quarter
+     - Quarter of full
+     - Idle
+     - ``clk`` buffers
+     - Kept
+   * - g2 (release 1.3)
+     -
+     - 25.067
+     - 9.525
+     - 38.00%
+     - 1.129
+     - 1,081
+     -
+   * - e2
+     - placement keeps none of its mid-placement repairs
+     - 24.636
+     - 9.299
+     - 37.75%
+     - 1.102
+     - 960
+     - yes
+   * - e4
+     - e2, gate centroids weighted by sinks, ring rebuilt without balance, the
+       ingest unit in a region on the spine
+     - 24.877
+     - 9.633
+     - 38.72%
+     - 1.249
+     - 968
+     - no
+   * - e7
+     - e2, synthesis priced by power with the quarter-load run, ring rebuilt alone
+     - 23.118
+     - 8.752
+     - 37.86%
+     - 0.979
+     - 1,229
+     - yes
+   * - e9
+     - e7, bank pair gates
+     - 22.977
+     - 8.562
+     - 37.26%
+     - 1.060
+     - 1,276
+     - yes
+   * - e11
+     - e9, input capture registers at the pins
+     - 22.711
+     - 8.495
+     - 37.40%
+     - 1.011
+     - 1,271
+     - no (global-route overflow)
+   * - e12
+     - e11, the ingest unit in a region on the spine
+     - 22.918
+     - 8.639
+     - 37.70%
+     - 1.036
+     - 1,263
+     - no
+   * - e13
+     - e11, gate centroids weighted by sinks
+     - 23.239
+     - 8.698
+     - 37.43%
+     - 0.949
+     - 1,247
+     - no
+   * - e14
+     - e11, isolation of the control's reads of the captured word
+     - 22.521
+     - 8.416
+     - 37.37%
+     - 0.983
+     - 1,146
+     - the isolation, yes
+   * - e16
+     - e14 without the capture registers at the pins
+     - 22.467
+     - 8.220
+     - 36.59%
+     - 0.927
+     - 1,205
+     - yes
+   * - r14 (release 1.4)
+     - e16 with hold and capacitance repairs after global routing (Timing
+       closure record, Release 1.4)
+     - 22.519
+     - 8.237
+     - 36.58%
+     - 0.930
+     - 1,205
+     -
+
+Trials e5 (e2 with weighted centroids), e6, e8, e10 and e15 to e17 are in the
+run table. Synthesis priced three times as heavily (e8 and e10, 4 threads) gave
+8.24 and 8.56 mW at quarter load, 37.6% and 37.9%, and 0.34 ns of setup slack
+at global route in e8; the weight stays at 1.
+
+Repair buffers
+~~~~~~~~~~~~~~
+
+Timing-driven placement repaired the netlist at an overflow of 0.3, while the
+cells were still heaped: the log shows 70,459 um2 of buffers (+10.3%) and the
+wire estimate up by 77% in one step, and 9,439 ``rebuffer`` cells stayed to the
+end. Keeping none of those repairs (e2) left 11,249 repair cells against
+13,012, but their power did not fall, and neither did it in later runs:
+
+.. list-table:: Repair buffers in the top level, whole frames (mW)
+   :header-rows: 1
+
+   * - Part
+     - g2 quarter
+     - r14 quarter
+     - g2 full
+     - r14 full
+   * - all repair buffers
+     - 1.434
+     - 1.494
+     - 3.954
+     - 4.046
+   * - on the lanes' operand rows (``sel_rows``)
+     - 0.403
+     - 0.438
+     - 1.622
+     - 1.762
+   * - on the input word (capture, delay, low word, channels, ports)
+     - 0.468
+     - 0.518
+     - 0.470
+     - 0.519
+
+Most of their power is the wire that they drive: of the 1.62 mW on the
+operand rows at full load, the buffers' own internal power is 0.22 mW. The 384
+operand-row registers stand between the window buffer's slot registers (about
+580 um from the core's south edge) and the lanes (990 to 1,224 um), and each
+bit reaches several lanes across 1,160 um of the row. A register at the lanes
+would move the vertical wire to its input, which changes as often, and a
+second copy for each half of the row would clock 384 more flops on every
+tracking cycle. Neither was made. The gain of e2 came from the clock tree
+(960 buffers against 1,081 on its placement, 0.27 mW at quarter load); which
+part of the changed placement gave it was not isolated.
+
+Clock tree
+~~~~~~~~~~
+
+.. list-table:: Clock tree, whole frames (mW)
+   :header-rows: 1
+
+   * - Part
+     - g2 quarter
+     - r14 quarter
+     - g2 full
+     - r14 full
+     - g2 idle
+     - r14 idle
+   * - whole tree
+     - 3.514
+     - 2.427
+     - 7.911
+     - 5.762
+     - 0.732
+     - 0.482
+   * - free clock (island and trunk)
+     - 0.692
+     - 0.445
+     - 0.695
+     - 0.447
+     - 0.661
+     - 0.418
+   * - below the ingest unit gate
+     - 0.581
+     - 0.434
+     - 0.823
+     - 0.614
+     - 0
+     - 0
+   * - below the banks' unit gate
+     - 0.435
+     - 0.160
+     - 0.641
+     - 0.332
+     - 0
+     - 0
+
+Synthesis chose 1,150 register gates for 5,192 bits, most of them over two to
+five flops, so 1,200 gates drew 1.90 mW at full load in their own latches and
+outputs, and their leaf buffers more. Priced by the quarter-load run, it
+groups the registers that are idle together behind 632 gates, and the tree
+fell by 0.97 mW at full load and 0.39 mW at quarter load against e2 (e7). The
+bank column's tree ran down all eight wrappers on every ingest cycle; with a
+gate for each pair, only the pair being written runs beyond the pair gates
+(e9: 0.40 to 0.15 mW at quarter load). The capture registers at the pins
+(e11) drew the free clock 1,350 um west and crowded the channel where
+``in_*`` enter (374 tracks of global-route overflow); without them the free
+clock fell to 0.45 mW in every workload (e16).
+
+The tree trials of the clock-tree record did not carry over: gate centroids
+weighted by their sinks gave a larger tree on both placements where they were
+tried (e5 against e2, e13 against e11).
+
+Ingest
+~~~~~~
+
+The ingest unit's control (header, count and candidate logic) stands near the
+predictor and the ring and took the captured word across 1,100 um on every
+ingest cycle. Its reads now pass an isolation that holds them at zero outside
+the header, count and candidate states (e14). Synthesis merges the isolation
+into the control's first gates, so the wires still run east, but the logic
+behind them stays still: ``u_ingest`` fell from 0.689 to 0.622 mW at quarter
+load against e11. A region that held the whole ingest unit on the spine (e4,
+e12) raised quarter load both times, and was dropped.
+
+Release 1.4 layout
+~~~~~~~~~~~~~~~~~~
+
+Run ``r14`` (commit 46b1d16), typical corner, extracted parasitics, whole
+frames of 7,211 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Clock tree (mW)
+     - Other cells (mW)
+     - Macros (mW)
+     - Total (mW)
+     - Cells of full
+     - Limit
+   * - Full
+     - 5.882
+     - 16.637
+     - 1.149
+     - 23.667
+     - 100% (22.519 mW)
+     - 25.07 mW
+   * - Quarter
+     - 2.482
+     - 5.755
+     - 0.629
+     - 8.866
+     - 36.58% (8.237 mW)
+     - 37% and 8.57 mW
+   * - Idle
+     - 0.482
+     - 0.448
+     - 0.002
+     - 0.932
+     - 4.1% (0.930 mW)
+     - 15% and 1.131 mW
+
+Per unit (mW; the clock tree and repair buffers carry no unit prefix and sit
+in the top row):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Full: clock tree
+     - Full: other cells
+     - Full: macros
+     - Full: total
+     - Quarter
+     - Idle
+   * - (top)
+     - 4.967
+     - 4.145
+     - 0
+     - 9.112
+     - 3.608
+     - 0.623
+   * - ``u_corr``
+     - 0.067
+     - 6.663
+     - 0
+     - 6.730
+     - 1.737
+     - 0.002
+   * - ``u_window``
+     - 0.475
+     - 3.506
+     - 0
+     - 3.981
+     - 1.134
+     - 0.003
+   * - ``u_wbank*``
+     - 0.041
+     - 0.386
+     - 0.962
+     - 1.389
+     - 0.736
+     - 0.002
+   * - ``u_ingest``
+     - 0.158
+     - 0.690
+     - 0
+     - 0.848
+     - 0.761
+     - 0.001
+   * - ``u_clkctl``
+     - 0.106
+     - 0.495
+     - 0
+     - 0.601
+     - 0.573
+     - 0.216
+   * - others
+     - 0.068
+     - 0.752
+     - 0.188
+     - 1.010
+     - 0.317
+     - 0.085
+
+Macro enable-cycles are unchanged: 6,556 at full load, 3,176 at quarter load
+(48.4%, limit 55%) and 0 in idle.
+
+The quarter-load ratio met 37% only in the last run: the savings that both
+loads share (the bank pair gates, the isolation, the free clock) came to about
+0.5 mW, while synthesis priced by power took 1.5 mW from the tracking phase,
+which weighs four times as much at full load. The hold and capacitance
+repairs after global routing (Timing closure record) added 0.017 mW at quarter
+load. The figures are estimates of the typical corner without glitches, like
+those of release 1.3, and 0.4 points of margin are left against 37%.

@@ -447,3 +447,183 @@ buffers.
      - n/a
      - n/a
      - timing_closure.rst (ECO trials), verification.rst
+   * - e2
+     - release 1.3 RTL
+     - routed; placement keeps none of its own repairs
+     - +0.481 (flow, global route)
+     - 0
+     - +0.100 (flow, global route)
+     - 1
+     - 0
+     - n/a
+     - power.rst (Release 1.4)
+   * - e4
+     - release 1.3 RTL
+     - routed; e2, weighted gate centroids, ring rebuilt without balance, ingest region
+     - +0.707 (flow, global route)
+     - 0
+     - +0.101 (flow, global route)
+     - 303
+     - 0
+     - n/a
+     - power.rst (Release 1.4)
+   * - e5
+     - release 1.3 RTL
+     - routed (4 threads); e2, weighted gate centroids, ring rebuilt without balance
+     - +0.718 (flow, global route)
+     - 0
+     - +0.101 (flow, global route)
+     - 1
+     - 0
+     - n/a
+     - power.rst (Release 1.4)
+   * - e6
+     - release 1.3 RTL
+     - routed; e4, synthesis priced by power
+     - +0.553 (flow, global route)
+     - 0
+     - +0.073 (flow, global route)
+     - 278
+     - 0
+     - n/a
+     - power.rst (Release 1.4)
+   * - e7
+     - release 1.3 RTL
+     - routed; e2, synthesis priced by power, ring rebuilt alone
+     - +0.798 (flow, global route)
+     - 0
+     - +0.101 (flow, global route)
+     - 0
+     - 0
+     - n/a
+     - power.rst (Release 1.4)
+   * - e8
+     - release 1.3 RTL
+     - routed (4 threads); e7 with power priced three times as high
+     - +0.340 (flow, global route)
+     - 0
+     - +0.102 (flow, global route)
+     - 1
+     - 0
+     - n/a
+     - power.rst (Release 1.4)
+   * - e9
+     - bank pair gates
+     - routed; e7
+     - +0.676 (flow, global route)
+     - 0
+     - +0.104 (flow, global route)
+     - 1
+     - 0
+     - n/a
+     - power.rst (Release 1.4)
+   * - e10
+     - bank pair gates
+     - routed (4 threads); e9 with power priced three times as high
+     - +0.687 (flow, global route)
+     - 0
+     - +0.102 (flow, global route)
+     - 1
+     - 0
+     - n/a
+     - power.rst (Release 1.4)
+   * - e11
+     - bank pair gates
+     - routed; e9, capture registers at the pins
+     - +0.808 (flow, global route)
+     - 0
+     - +0.100 (flow, global route)
+     - 358
+     - 0
+     - n/a
+     - power.rst (Release 1.4)
+   * - e12
+     - bank pair gates
+     - routed; e11, ingest region
+     - +0.476 (flow, global route)
+     - 0
+     - +0.100 (flow, global route)
+     - 39
+     - 0
+     - n/a
+     - power.rst (Release 1.4)
+   * - e13
+     - bank pair gates
+     - routed; e11, weighted gate centroids
+     - +0.946 (flow, global route)
+     - 0
+     - +0.100 (flow, global route)
+     - 407
+     - 0
+     - n/a
+     - power.rst (Release 1.4)
+   * - e14
+     - pair gates, isolation
+     - routed; e11, delay registers on the spine
+     - +1.050 (flow, global route)
+     - 0
+     - +0.101 (flow, global route)
+     - 403
+     - 0
+     - n/a
+     - power.rst (Release 1.4)
+   * - e16
+     - pair gates, isolation
+     - routed (4 threads); e14 without the capture registers
+     - +0.772 (flow, global route)
+     - 0
+     - +0.103 (flow, global route)
+     - 0
+     - 0
+     - n/a
+     - power.rst (Release 1.4)
+   * - e17
+     - pair gates, isolation kept as cells
+     - routed; e16 at 8 threads, isolation cells beside the delay registers
+     - +0.846 (flow, global route)
+     - 0
+     - +0.101 (flow, global route)
+     - 6
+     - 0
+     - n/a
+     - power.rst (Release 1.4)
+   * - r14d
+     - pair gates, isolation
+     - routed; e16 with the SRAM read limit at 0.057 pF in the flow's views
+     - +0.889 (sign-off)
+     - 0
+     - +0.060 (sign-off, fast)
+     - 0
+     - 0
+     - n/a
+     - timing_closure.rst (Release 1.4)
+   * - r14e
+     - pair gates, isolation
+     - routed; e16 with nets held 11% under their capacitance limits after global routing
+     - +0.501 (sign-off)
+     - 0
+     - +0.061 (sign-off, fast)
+     - 0
+     - 0
+     - n/a
+     - timing_closure.rst (Release 1.4)
+   * - e18, e18b
+     - pair gates, isolation
+     - routed; hold rounds after global routing, the 11% margin before and after them
+     - +0.516, +0.507 (sign-off)
+     - 0
+     - +0.084, +0.092 (sign-off, fast)
+     - 2 in one round, 0 at the end
+     - 0
+     - n/a
+     - timing_closure.rst (Release 1.4)
+   * - r14 (commit 46b1d16)
+     - pair gates, isolation
+     - routed at 8 threads, the release 1.4 layout (e18 with a 20% margin, built the same in the working tree as e18c)
+     - +0.513 (sign-off)
+     - 0
+     - +0.092 (sign-off, fast)
+     - 2 in one round, 0 at the end
+     - 0
+     - n/a
+     - power.rst, timing_closure.rst (Release 1.4)

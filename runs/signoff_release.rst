@@ -7,9 +7,9 @@ Release 1.0
 The release layout comes from a clean checkout of commit 326eddb, built with
 ``make signoff``: synthesis to GDS in about 8 minutes on 8 cores, the whole
 sign-off, then the project's own checks on the final layout (61 minutes in
-all). The clone had no ``../shared`` folder beside it, so the ``lock`` check
-had nothing to compare and printed N/A; the lock copy in ``signoff/`` was
-compared in the working tree, where it passes.
+all). The clone did not have the locked limits beside it, so the ``lock``
+check had nothing to compare and printed N/A; the copy in ``signoff/`` was
+compared with the locked limits in the working tree, where it passes.
 
 Runs of release 1.0
 ~~~~~~~~~~~~~~~~~~~

@@ -378,3 +378,70 @@ The round therefore mends hold misses on the routed database, and its layout
 signs off. The release stays the layout before the ECO: eco-b's wider hold
 margin was bought with a trial constraint, and it costs the quarter-load
 margin that the specification asks for.
+
+Release 1.4
+-----------
+
+The power recovery (Power record, Release 1.4) changed the netlist and the
+placement, and the sign-off's slack and electrical checks were run on its
+trial layouts before the release. Two things failed that the flow had not
+seen.
+
+Hold at the fast corner came to +0.056 ns on the layout of run e16, against
+the release goal of no less than release 1.3's +0.063 ns, on the banks' data
+pins (``u_ingest.g_chan[1].chan_data[36]`` to ``u_wbank2.u_macro``, 0.0564
+ns) and between flops (``u_window.bank_addr[0]`` to
+``u_window.tag_shift[6]``, 0.0617 ns). The flow's view at global route read
+these paths 0.04 to 0.1 ns better. After global routing the macros' data pins
+are now repaired with a hold uncertainty of 0.15 ns instead of 0.12 ns, and
+every path once more with 0.04 ns more margin than ``HOLD_SLACK_MARGIN``
+(``flow/post_grt.tcl``): 280 and 409 hold buffers on the release layout.
+
+The SRAMs' read data pins allow 64 fF. Sign-off scales the extracted
+capacitance by 1.12 at the slow corner, because the kit's extraction rules
+are nominal only, and two read nets of ``u_wbank3`` came to 72.4 fF (their read
+registers stood 200 um from the pins, on the spine). Writing the limit into
+the flow's copy of the views as 0.057 pF changed the placement (run r14d:
+hold +0.060 ns, quarter load 37.1%), so the margin is taken after global
+routing instead: the routed nets are held 20% under their limits there. With
+11%, nets of 58 and 61 fF at nominal, which the estimate at global route had
+put under 57 fF, still failed. On the release layout the last repair added 57
+buffers.
+
+.. list-table:: Sign-off, slow corner for setup and capacitance, fast for hold
+   :header-rows: 1
+
+   * - Run
+     - Setup (ns)
+     - Hold (ns)
+     - Read nets over 64 fF
+   * - e16 (the same DEF as r14)
+     - +0.774
+     - +0.056
+     - 2 (``u_wbank3`` ``A_DOUT[51]`` and ``[52]``, 72.4 fF)
+   * - r14d (limit 0.057 pF in the flow's views)
+     - +0.889
+     - +0.060
+     - 0
+   * - r14e (margin 11% after global routing, no new hold rounds)
+     - +0.501
+     - +0.061
+     - 0
+   * - e18 (hold rounds, margin 11% before them)
+     - +0.516
+     - +0.084
+     - 1 (``u_tmpl1`` ``A_DOUT[20]``, 65.3 fF, loaded by a hold buffer)
+   * - e18b (margin 11% after the hold rounds)
+     - +0.507
+     - +0.092
+     - 2 (67.7 and 65.2 fF)
+   * - e18c, the release flow (margin 20%)
+     - +0.513
+     - +0.092
+     - 0
+
+Setup fell from +0.77 to about +0.51 ns with the repairs after global
+routing, which remains over the goal of 0.365 ns (5% of the period). One
+intermediate round, the macros' hold repair, left 2 tracks of global-route
+overflow, which the next round's reroute cleared; the routes that detailed
+routing takes have none.

@@ -22,107 +22,100 @@ track table control in magenta, the bank and table wrappers in brown, the
 clock and ring control in teal and the clock tree in white
 (`make doc/pebble_trk_layout.png`).
 
-**Status: signed off, release 1.3.** On the layout built from a clean
-checkout of commit 1b77a0b, `make signoff` gives `SIGNOFF PASS` with 29
-checks (run `rel13b`) and the project's own checks pass 11 of 11, and
-`signoff run signoff/pebble_trk.toml --release` on that layout ends `SIGNOFF
-PASS` with 29 checks (run `release-1.3`; `lock` is not applicable in a
-checkout without the locked folder beside it and passes in the working tree).
-Against release 1.2 the rows' gaps hold 1.5 nF of decoupling cells and
-fillers widest first, placed before detailed routing, so that Activ meets the
-kit's density rules (35.20% against 35%); every other figure of the layout is
-that of release 1.2. The ECO stage and the hand-off netlist were mended for
-the decoupling cells. A clean checkout of commit 1783b1f, whose commits after
-1b77a0b change only the ECO stage, `tools/` and documents, rebuilt the same
-final DEF byte for byte, and its `make signoff` again gave `SIGNOFF PASS`
-with 29 checks and the own checks 11 of 11 with the same figures (run
-`head14`). What remains open is listed below.
+**Status: release 1.4, signed off in the working tree; the clean-checkout run is pending.**** Release 1.4 recovers power at quarter
+load without changing function: quarter load draws 8.237 mW of standard cells
+(36.6% of full load) against 9.525 mW (38.0%) in release 1.3, full load 22.52
+against 25.07 mW, and idle 0.930 against 1.129 mW. The causes and each
+change's effect are in `runs/power.rst` (Release 1.4). Every record, cycle
+and port behaviour of release 1.3 is kept, and the testbench is that of
+release 1.3. What remains open is listed below.
+
+Release 1.3 stays buildable: `make signoff` on a clean checkout of commit
+f1eb22b rebuilds its layout (run `g2`, layout commit 7c0a962) byte for byte
+and signs it off (run `head14`, `runs/signoff_release.rst`).
 
 ## Targets and results
 
-Release 1.3. Figures come from the layout of commit 7c0a962, built in the
-working tree as run `g2` and signed off there with `--record` (commit
-4f36cce holds the record). The clean checkout of commit 1b77a0b (run
-`rel13b`) rebuilds the same final DEF and signs it off with the same figures;
-the commits between change the ECO stage, the hand-off netlist, the power
-check and documents, not the layout. Later commits change the ECO stage's
-timing view and its trial inputs (commit 3515044), `tools/` and documents,
-not the layout. Runs are described in
+Release 1.4 figures come from the layout of commit 46b1d16, built in the
+working tree as run `r14` and signed off there with `--record` (commit 7cb9df5 holds the record);
+release 1.3 figures from run `g2` (commit 7c0a962). Runs are described in
 `runs/` (`runs/signoff_release.rst` for the releases).
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 220 ps setup uncertainty | 7.30 ns | setup slack +0.748 ns (`func`, `mbist`), +16.3 ns (`shift`) | sign-off `slack` |
-| Hold at all three corners, 50 ps uncertainty | 0 ns | +0.063 ns (fast), +0.166 (typical), +0.297 (slow) | sign-off `slack` |
-| Ring clock 20 MHz asynchronous, scan shift 25 MHz | met | 60 of 60 slack items pass in `func`, `shift`, `mbist` | sign-off `slack`, `crossings` |
-| West input 3.3 ns, east output 3.65 ns, ring 20 ns | at mean clock arrival | held by the SDC; port registers within 0.099 ns | sign-off `sdc`, `clocks` |
-| Clock tree of `clk` and `ring_clk` | derived in the specification, within 20% | `clk` 1,081 buffers, 8 to 18 stages, 1.78 to 2.62 ns of insertion at slow (4,841, 25 to 35 and 2.37 to 3.22 at freeze); `ring_clk` 26 buffers, 5 stages, 0.85 to 0.90 ns at slow; 30 of 30 targets met | `check-clock-tree` |
-| Latency, last window-row read to record | 12 cycles | 10 cycles | bench `full_load`, RTL assertion |
-| Cycles per pass | 8 | 8 (48 cycles a region, 6 passes at 8 lanes) | bench `full_load` |
-| Outline about twice as wide as tall | 1.85 to 2.15 | core 2,679.36 x 1,360.80 um (1.969), die 2,699.52 x 1,375.92 um | sign-off `placement`, `goals` |
-| Utilization, cells and macros over the core | 52% | 52.7% | sign-off `placement` |
-| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | as stated | as stated | sign-off `routing`, floorplan check |
-| Global-route overflow before detailed routing | none | none (0 tracks), also after each repair's incremental route | global-route log of the run |
-| Scan connections | derived in the specification (Scan) | mean 20.2 to 24.3 um a connection on the chains, 149 mm in all, longest 276 um in the `clk` chains; at most 60 | `check-scan-hops` |
-| Static drop at full load (2% at 1.25 times) | 1.6% per rail | 1.14% (13.7 mV, `VSS`), 1.00% (12.0 mV, `VDD`), tracking window | sign-off `ir` |
-| Supply taps | 5 TopMetal2 taps per rail, 3 north, 2 south | as stated | floorplan check, sign-off `grid` |
-| Standard-cell idle power | at most 15% of full | 4.5% (1.13 of 25.07 mW of standard cells, whole frames) | `check-power` (typical corner, estimate) |
-| Standard-cell quarter-load power | at most 40% of full, 2 points of margin asked | 38.0% (9.525 of 25.067 mW); 2.00 points of margin | `check-power` (typical corner, estimate) |
-| Flops behind clock gates | at least 90% | 98.7% (6,939 of 7,030) | `check-gating` |
-| Macro enables in idle | none | 0 cycles | `check-enables` |
-| Macro enable-cycles, quarter to full | at most 55% | 48.4% (3,176 of 6,556) | `check-enables` |
-| MBIST on the routed netlist | done at the 2,582nd edge, every macro's fault found | 13 of 13 runs pass | `check-mbist-netlist` (zero delay) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line over 5 um; pass | `check-tm2` |
-| DRC and LVS | clean | 0 markers (main deck), LVS pass | sign-off `drc`, `lvs` |
-| Extra DRC rules | clean | 0 markers in 862 rules (main deck and extra rules); 1,548 NW.b1 inside the SRAM macros, which the sign-off reads as black boxes and does not count | extra DRC run on `g2` (below) |
-| Density | kit's density rules | met: Activ 35.20% (35% asked), GatPoly 25.42%, Metal1 to Metal5 36.9% to 47.5%, TopMetal1 and TopMetal2 37.8% and 38.3%; 0 markers | extra DRC run on `g2` (below) |
-| Cells | about 31,000 | 38,256 after synthesis | sign-off `size` |
-| Coverage | 90% of lines and branches | 99.4% and 98.2% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off `mutants` |
+| Target | Limit | Release 1.3 (run `g2`) | Release 1.4 (run `r14`) | Source |
+|---|---|---|---|---|
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 220 ps setup uncertainty | 7.30 ns; release 1.4 at least 5% of it (+0.365 ns) | setup slack +0.748 ns (`func`, `mbist`) | +0.513 ns (`func`, `mbist`), +16.0 ns (`shift`) | sign-off `slack`, `goals` |
+| Hold at all three corners, 50 ps uncertainty | 0 ns; release 1.4 no thinner than release 1.3 | +0.063 ns (fast), +0.166 (typical), +0.297 (slow) | +0.092 ns (fast), +0.142 (typical), +0.193 (slow) | sign-off `slack`, `goals` |
+| Ring clock 20 MHz asynchronous, scan shift 25 MHz | met | 60 of 60 slack items pass | 60 of 60 slack items pass | sign-off `slack`, `crossings` |
+| West input 3.3 ns, east output 3.65 ns, ring 20 ns | at mean clock arrival | held by the SDC; port registers within 0.099 ns | held by the SDC; port registers within 0.111 ns | sign-off `sdc`, `clocks` |
+| Clock tree of `clk` and `ring_clk` | derived in the specification, within 20% | `clk` 1,081 buffers, 8 to 18 stages, 1.78 to 2.62 ns at slow; `ring_clk` 26 buffers; 30 of 30 targets | `clk` 1,205 buffers (1,120 derived), 10 to 17 stages, 1.84 to 2.68 ns at slow; `ring_clk` 35 buffers (32), 4 to 5 stages, 0.88 to 0.94 ns; 30 of 30 targets | `check-clock-tree` |
+| Latency, last window-row read to record | 12 cycles | 10 cycles | 10 cycles | bench `full_load`, RTL assertion |
+| Cycles per pass | 8 | 8 | 8 | bench `full_load` |
+| Outline about twice as wide as tall | 1.85 to 2.15 | core 2,679.36 x 1,360.80 um (1.969) | the same | sign-off `placement` |
+| Utilization, cells and macros over the core | 52% | 52.7% | 52.2% | sign-off `placement` |
+| Global-route overflow before detailed routing | none | none (0 tracks) | none (0 tracks); one intermediate repair round left 2, cleared by the next | global-route log of the run |
+| Scan connections | derived in the specification (Scan) | mean 20.2 to 24.3 um, longest 276 um | mean 20.2 to 25.0 um a connection on the `clk` chains (26.0 on the ring chain), 158 mm in all, longest 584 um; at most 60 | `check-scan-hops` |
+| Static drop at full load (2% at 1.25 times) | 1.6% per rail | 1.14% (`VSS`), 1.00% (`VDD`) | 1.14% (13.7 mV, `VSS`), 1.12% (13.4 mV, `VDD`) | sign-off `ir` |
+| Sign-off power, full-load tracking window | release 1.4 no higher than 51.42 mW | 51.42 mW (clock 15.07) | 47.25 mW (clock 11.09, leakage 0.047) | sign-off `power`, `goals` |
+| Standard-cell full-load power, whole frames | release 1.4 no higher than 25.07 mW | 25.067 mW | 22.519 mW | `check-power` (typical corner, estimate) |
+| Standard-cell quarter-load power | at most 40% of full; release 1.4 at most 37% and 8.57 mW | 38.0% (9.525 mW) | 36.6% (8.237 mW) | `check-power` (typical corner, estimate) |
+| Standard-cell idle power | at most 15% of full; release 1.4 no higher than 1.131 mW | 4.5% (1.129 mW) | 4.1% (0.930 mW) | `check-power` (typical corner, estimate) |
+| Flops behind clock gates | at least 90% | 98.7% | 98.7% (6,943 of 7,034) | `check-gating` |
+| Macro enables in idle | none | 0 cycles | 0 cycles | `check-enables` |
+| Macro enable-cycles, quarter to full | at most 55% | 48.4% (3,176 of 6,556) | 48.4% (3,176 of 6,556) | `check-enables` |
+| MBIST on the routed netlist | done at the 2,582nd edge, every macro's fault found | 13 of 13 runs pass | 13 of 13 runs pass | `check-mbist-netlist` (zero delay) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | pass | pass | `check-tm2` |
+| DRC and LVS | clean | 0 markers (main deck), LVS pass | 0 markers (main deck), LVS pass | sign-off `drc`, `lvs` |
+| Extra DRC rules and density | clean | 0 markers in 862 rules; Activ 35.20% | not run on release 1.4 (open item) | extra DRC run on `g2` |
+| Cells | about 31,000 | 38,256 after synthesis | 37,606 after synthesis | sign-off `size` |
+| Coverage | 90% of lines and branches | 99.4% and 98.2% | 99.4% and 98.2% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off `mutants` |
 
-Power of the full-load tracking window at the typical corner is 51.4 mW by
-the sign-off's `power` check (51.38 mW at release 1.2, 59.8 mW at freeze), of
-which 15.1 mW is the clock network and 0.047 mW leakage, 0.033 mW of it in
-the decoupling cells. The project's split by workload, unit and
-phase is in `runs/power.rst`. The full-load drop map of the sign-off run is
+Power of the full-load tracking window at the typical corner is 47.25 mW by the sign-off's `power` check (51.42 mW at release 1.3), of which 11.09 mW is the clock network (15.07) and 0.047 mW leakage. The project's split by workload, unit and phase is in
+`runs/power.rst`. The full-load drop map of the sign-off run is
 `doc/pebble_trk_ir_full_load.png`.
 
-The kit's extra DRC rules and density rules, which the sign-off leaves out
-above 10,000 cells, were run once on the release layout as `signoff run
-signoff/pebble_trk_drc_extra.toml --only drc -D flow=build/flow_g` with its
-own `--out` (run `g2`): the `drc` check passed with 862 rules and the density
-rules in 69 minutes. Two of the six extra-rule parts, which run flat on one
-thread, had not ended after 4 h 25 min on release 1.1 nor after 2 h 15 min on
-release 1.2, when those runs were stopped. Release 1.3 differs from release
-1.2 only in the rows' gaps, where 461,000 two-site fillers gave way to 103,000
-wider fillers and 44,000 decoupling cells (`runs/signoff_release.rst`). The well part marks 1,548 NW.b1
-inside six bank macros, whose wells the sign-off does not see; `check-wells`
-on the flow's GDS with the SRAMs whole found none on release 1.1.
+Release 1.4 changes, against release 1.3:
 
-The ECO stage (`make flow-eco`, `runs/timing_closure.rst`) times its round
-on the routed database as sign-off does: the extraction read back from a SPEF
-with the kit's nominal rules, capacitance scaled for the slow and fast
-corners. On the release layout it reads setup +0.728 ns and hold +0.056 ns
-against sign-off's +0.748 and +0.063, and changes nothing (run `g2-eco`);
-before, it timed the layout without wires and added 56 hold buffers that
-sign-off did not ask for. A trial round with 0.07 ns of extra hold
-uncertainty (run `eco-b`) added 2,584 hold buffers, routed clean, and its
-layout passed the whole sign-off but for `record` (hold +0.155 ns at fast,
-setup +0.840 ns, 51.67 mW) and the own checks 11 of 11, with quarter load at
-38.13%, 1.87 points from its bar where 2 are asked; the release remains the
-layout before any ECO.
+- Synthesis prices power by the activity of the quarter-load run of the RTL
+  and chooses the register gates by it (632 gates instead of 1,150).
+- Each facing pair of banks has a clock gate below the banks' unit gate, so
+  that during ingest the tree runs beyond the pair gates only to the pair
+  being written.
+- The ingest control's reads of the captured word are held at zero outside
+  its header, count and candidate states.
+- Placement keeps none of the repairs that its timing-driven mode made while
+  the cells were still heaped; the delay registers of the captured word are
+  held on the spine.
+- The ring's tree above its register gates is built again alone after the
+  core clock's, so that its buffer count follows its own sinks.
+- After global routing, hold is repaired with more margin, and the routed
+  nets are held 20% under their capacitance limits, because sign-off scales
+  the extracted capacitance by 1.12 at the slow corner.
+- The project's power check holds the release targets, and the sign-off
+  configuration bounds power, setup and hold as goals.
+
+The kit's extra DRC rules and density rules, which the sign-off leaves out
+above 10,000 cells, were run on the release 1.3 layout (run `g2`, 69
+minutes: 862 rules, Activ 35.20% against 35%). Release 1.4's rows hold the
+same decoupling cells and fillers; the count of each master's Activ
+(`scripts/activ_estimate.py`) gives 918,300 um2 of the standard cells'
+Activ against 920,300 um2 on `g2`, 0.06 points less of the die, so Activ is
+estimated at 35.15%. The extra rules were not run on release 1.4.
 
 ## Open items
 
-- **Pins moved between releases 1.1 and 1.2.** Before release 1.2 the pin placer ran again after global placement, so the ingest's RTL change moved 93 of the 127 signal pins (north and east, by up to 38 um; `doc/integration.rst`). The pins are now frozen where release 1.2 placed them (`flow/pins_frozen.tcl`, generated by `flow/freeze_pins.py`), and a chip that placed release 1.1 must route to the new positions.
-- **The tree builder's balancing.** With the named gates locked, the longest `clk` path has 18 stages, at the edge of the 20% band around the derived 15, and the tree costs 0.87 mW more at full load than when the builder was free to move the root gate. Weighting the gate centroids by their sinks gave a smaller tree (922 buffers, 7 to 16 stages) but 61 buffers on `ring_clk`, whose sinks had not moved, so it was dropped. The ring's count (26 here) has ranged from 26 to 61 with its sinks in the same place and can leave its band on another placement (`runs/clock_tree.rst`).
-- **Hold margin at the fast corner** is +0.063 ns, on scan-data inputs between neighbouring flops, which the functional constraints also time (`runs/timing_closure.rst`). The ECO trial `eco-b` shows that a hold round widens it to +0.155 ns for 0.25 mW, but takes quarter load to 1.87 points from its bar; that layout is not released.
-- **Drop hot rows.** The worst drop of both rails lies on two standard-cell rows along the south edge of the lanes' regions (986.6 and 990.4 um from the die's bottom), between the north taps. Over 1,400 to 2,100 um they draw 0.79 and 0.77 mW in the tracking window, five to twenty times the rows around them, almost all in timing-repair buffers of the lanes' broadcast nets and clock buffers, which the regions keep out and the legalizer puts on the first free rows (`doc/integration.rst`). The drop there is within its limit and was not reduced. With the decoupling cells the worst `VDD` drop rose from 11.6 to 12.0 mV at the same cell, with the grid unchanged. Taking the cells out of run `g2`'s DEF gives 11.6 mV again, while their leakage (28 uA, 0.07% of the full-load current) would add about 8 uV if spread like the load; the rise is taken to come from the drop solver, whose rail mesh follows the cells' supply pins (inferred, not shown).
-- **Cell count.** 38,256 cells against the planned 31,000. `LANES` is 8, the setting nearest the plan; the window unit is twice its budget (`runs/synth_lanes.rst`).
-- **Mutants left.** Three of the draw over all modules survive: two lost resets (the request synchronizer's second stage and a table collar's `bist_loaded`), which no port shows since both flops are clocked while their reset is held (`runs/mutants.rst`), and a constant bit of the pass row table that only a predicted column above the largest track column would reach. The bar of 26 of 30 is met with 27.
-- **Drop share left to the chip.** The specification's 1.6% at full load is the whole 2% at 1.25 times, so at 1.25 times the block's worst rail (1.42%) leaves the chip grid 0.58 points (`doc/integration.rst`).
+- **Extra DRC and density not run on release 1.4.** Activ is estimated at 35.15% against the kit's 35% (above); the run of the extra rules and density takes over an hour and was not made on this layout.
+- **Pins moved between releases 1.1 and 1.2.** Before release 1.2 the pin placer ran again after global placement, so the ingest's RTL change moved 93 of the 127 signal pins (north and east, by up to 38 um; `doc/integration.rst`). The pins are frozen since release 1.2 (`flow/pins_frozen.tcl`, generated by `flow/freeze_pins.py`); release 1.4 keeps them.
+- **The tree builder's balancing.** The `ring_clk` count now repeats within its band (33 to 37 buffers on the layouts of this release), because the part above its gates is rebuilt alone. The `clk` tree still varies between placements of the same netlist (1,146 to 1,276 buffers on the trials of release 1.4) and the longest path (17 stages) is at the derived limit (`runs/clock_tree.rst`).
+- **Setup margin fell** from +0.748 ns to +0.513 ns with the hold and capacitance repairs after global routing; it stays over the release goal of 0.365 ns (`runs/timing_closure.rst`).
+- **Repair buffers on the lanes' operand rows** draw 1.76 mW at full load, mostly the wire that they drive from the window buffer's registers to the lanes; no change of placement or RTL that was tried removes that wire (`runs/power.rst`).
+- **The isolation of the ingest control's reads holds the logic, not the wires.** Synthesis merges the isolating AND into the control's first gates, which lie near the predictor and the ring, so the captured word's wires still run there on every ingest cycle. Keeping the isolation as cells beside the delay registers drew more on its trial layout (run e17).
+- **Drop hot rows.** The worst drop of both rails still lies along the south edge of the lanes' regions (`VSS` 13.64 mV at 990 um from the die's bottom, `VDD` 13.36 mV at 986 um), where clock and repair buffers that the regions keep out crowd the first free rows (`doc/integration.rst`). It is within its limit and was not reduced.
+- **Cell count.** 37,606 cells after synthesis against the planned 31,000. `LANES` is 8, the setting nearest the plan; the window unit is twice its budget (`runs/synth_lanes.rst`).
+- **Mutants left.** Four of the draw over all modules survive: two lost resets (the request synchronizer's second stage and a table collar's `bist_loaded`), which no port shows since both flops are clocked while their reset is held (`runs/mutants.rst`), a constant bit of the pass row table that only a predicted column above the largest track column would reach, and MBIST mode held at 1 in a bank pair gate's request, which keeps that gate open and changes power only; the RTL assertion on idle pairs catches it in RTL simulation, but the mutant runs leave assertions out. The bar of 26 of 30 is met with 26.
+- **Drop share left to the chip.** The specification's 1.6% at full load is the whole 2% at 1.25 times, so at 1.25 times the block's worst rail leaves the chip grid the rest (`doc/integration.rst`).
 - **MBIST on the routed netlist runs without delays** (zero-delay cell models, `-nospecify`); its timing rests on the sign-off's `mbist` mode (`runs/mbist_netlist.rst`).
-- **Power figures are estimates.** They use the typical corner and the SRAMs' Liberty, and leave out glitches.
+- **Power figures are estimates.** They use the typical corner and the SRAMs' Liberty, and leave out glitches. Release 1.4's synthesis prices power by one workload (quarter load, from its start); other workloads were not used to choose the gates.
 
 ## Building and testing
 
