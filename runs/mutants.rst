@@ -121,3 +121,18 @@ modules and 19 of 20 in control logic. The three survivors over all modules
 are the two reset faults above and the constant bit of the pass row table
 (``PASS_FIRST_ROW`` in the window fetch); the control survivor is the table's
 write enable stuck at 1 (``u_table``), which was a survivor before.
+
+Release 1.4
+-----------
+
+The bank pair gates redrew part of the sample. The sign-off with ``--record``
+on the release 1.4 layout (run ``r14``) catches 26 of 30 over all modules,
+the bar, and 19 of 20 in control logic. The survivors are the three above and
+a new one: ``mbist_mode`` held at 1 in the request of a bank pair gate
+(``pair_req`` in ``rtl/pebble_trk.sv``). It keeps that pair's gate open
+outside MBIST, which changes the power and no port. The RTL assertion on idle
+pairs (``a_pair_quiet``) fails on such a gate in every bench run, as gates
+that never close showed, but the mutants are simulated on a netlist from
+which synthesis leaves the assertions out, and no port-level test can see a
+gate that opens too often. It stays a survivor. The control survivor is the
+table's write enable stuck at 1, as before.
