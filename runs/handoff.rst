@@ -351,3 +351,24 @@ in the slow, typical and fast views.
 
 Not checked on this layout: the GDS (copied from the flow and not read back)
 and the views of the test modes, which are not written.
+
+Views of the release 1.4 layout
+-------------------------------
+
+``make handoff`` and ``make handoff-check`` were run on run ``r14`` (commit
+46b1d16) into ``build/handoff``; the boundary check passed. The extraction
+covered 51,095 nets with 770,792 pieces of metal. Each Liberty view was again
+written in a session with only its own corner's libraries and read back.
+
+The netlist with each corner's SPEF and the functional SDC found no setup
+miss at any corner, and a worst hold slack of +0.09, +0.10 and +0.06 ns at the
+slow, typical and fast corners, against sign-off's +0.193, +0.142 and +0.092
+ns. As on earlier layouts the session reads hold tighter than sign-off; the
+difference was not traced on this layout.
+
+Under the test top, which has no clock tree, setup at the slow corner misses
+by 0.07 ns on ``mbist_done`` (0.45 ns on release 1.2), the block's insertion
+delay against the top's ideal clock, as before.
+
+Not checked on this layout: the GDS (copied from the flow and not read back)
+and the views of the test modes, which are not written.
