@@ -1,6 +1,8 @@
 include = "signoff/pebble_trk.limits.toml"
 design = "design.json"
-patience = 3
+# Time-outs of every tool, ten times their base: a mutant's proof that it changes no output
+# needs more than three minutes in a release run (runs/signoff_release.rst, Release 1.4).
+patience = 10
 
 [vars]
 flow = "build/flow"
