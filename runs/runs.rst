@@ -627,3 +627,53 @@ buffers.
      - 0
      - n/a
      - power.rst, timing_closure.rst (Release 1.4)
+   * - rel14 (commit daad787)
+     - r14 from a clean checkout, make signoff (the figures of r14 in every recorded item)
+     - sign-off, own checks (11 of 11)
+     - +0.513 (sign-off)
+     - 0
+     - +0.092 (sign-off, fast)
+     - 0 at the end
+     - 0
+     - 871,160 (cells, sign-off)
+     - signoff_release.rst
+   * - release-1.4a
+     - rel14 layout, ``--release``, with the extra DRC run beside it
+     - sign-off with the release bars: fails on mutants (25 of 30, a proof out of time)
+     - +0.513 (sign-off)
+     - 0
+     - +0.092 (sign-off, fast)
+     - 0 at the end
+     - 0
+     - 871,160 (cells, sign-off)
+     - signoff_release.rst
+   * - release-1.4b
+     - rel14 layout, ``--release``, alone
+     - sign-off with the release bars: fails on mutants as release-1.4a
+     - +0.513 (sign-off)
+     - 0
+     - +0.092 (sign-off, fast)
+     - 0 at the end
+     - 0
+     - 871,160 (cells, sign-off)
+     - signoff_release.rst
+   * - rel14b (commit d22ad8c)
+     - r14 from a clean checkout with the sign-off's time-outs at ten times their base, make signoff (the same final DEF as rel14)
+     - sign-off, own checks (11 of 11)
+     - +0.513 (sign-off)
+     - 0
+     - +0.092 (sign-off, fast)
+     - 0 at the end
+     - 0
+     - 871,160 (cells, sign-off)
+     - signoff_release.rst
+   * - release-1.4
+     - rel14b layout, ``--release``, alone
+     - sign-off with the release bars: SIGNOFF PASS (mutants 26 of 30)
+     - +0.513 (sign-off)
+     - 0
+     - +0.092 (sign-off, fast)
+     - 0 at the end
+     - 0
+     - 871,160 (cells, sign-off)
+     - signoff_release.rst

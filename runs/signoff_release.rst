@@ -464,3 +464,144 @@ side by side, each keeping the markers of its own part) was prepared to stand
 in for the two parts. A planted 0.1 um Activ square gave exactly one marker
 (Act.d) in its window. It was not needed once the sign-off's run ended, and
 was not added to the project.
+
+Release 1.4
+-----------
+
+Release 1.4 is the layout of commit 46b1d16 (run ``r14``): the bank pair
+gates and the isolation of the ingest control's reads in the RTL, synthesis
+priced by the quarter-load run's activity, the ring's tree rebuilt alone, and
+the hold and capacitance repairs after global routing (Power record and Timing
+closure record, Release 1.4). It was built in the working tree, where the
+sign-off with ``--record`` passed and wrote ``runs/signoff.csv`` (commit
+7cb9df5). The commits after it change documents, ``tools/README.rst``, the
+README and the sign-off's time-outs (``patience``), none of them the layout.
+Clean checkouts of commits daad787 and d22ad8c were built with ``make
+signoff`` (runs ``rel14`` and ``rel14b``). Their ``record`` checks compare
+every recorded figure of run ``r14`` and pass 23 of 23, with the same setup
+slack (+0.513 ns), hold slack (+0.092 ns) and power (47.25 mW). The final DEF
+of run ``r14`` was not kept, so it is compared with them by its figures, not
+byte for byte. The final DEFs of runs ``rel14`` and ``rel14b`` are equal,
+byte for byte (SHA-256
+``dbec36576e73a0e321f6a472d509430d9938928ec87fdbf9678239fa826acf2b``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+   * - record (``r14``)
+     - ``signoff run signoff/pebble_trk.toml --record``
+     - SIGNOFF PASS, 29 checks passing (``record`` is not judged in a run
+       that writes it); wrote ``runs/signoff.csv``
+   * - ``rel14``
+     - ``make signoff`` from a clean checkout of commit daad787
+     - SIGNOFF PASS, 29 checks passing, ``goals`` 7 of 7 and ``record`` 23
+       of 23 included; own checks 11 of 11 pass, with the figures of run
+       ``r14`` (quarter load 8.237 mW and 36.58%, full load 22.519 mW, idle
+       0.930 mW; ``clk`` 1,205 buffers, 10 to 17 stages; ``ring_clk`` 35
+       buffers); exit status 0 after 2,432 s
+   * - ``release-1.4a``
+     - ``signoff run signoff/pebble_trk.toml --release`` on the ``rel14``
+       layout, with the extra DRC run beside it
+     - SIGNOFF FAIL, 28 checks passing; ``mutants`` 25 of 30 over all
+       modules against 26: the proof that mutant 0 changes no output was
+       undecided when its time ran out, so it counted as a survivor (below);
+       exit status 1 after 1,749 s
+   * - ``release-1.4b``
+     - the same command again, with nothing beside it
+     - SIGNOFF FAIL, the same 28 checks passing and the same miss; exit
+       status 1 after 1,358 s
+   * - extra DRC (``rel14``)
+     - ``signoff run signoff/pebble_trk_drc_extra.toml --only drc``
+     - PASS, ``drc`` 3 of 3 items with 862 rules and density, 0 markers
+       outside the SRAM macros, 3,984 s
+   * - lock
+     - ``signoff run signoff/pebble_trk.toml --only lock`` in the working
+       tree
+     - 3 of 3 items pass: the limits and the held testbench are those of the
+       locked folder
+   * - ``rel14b``
+     - ``make signoff`` from a clean checkout of commit d22ad8c (``patience``
+       10)
+     - SIGNOFF PASS, 29 checks passing, ``goals`` 7 of 7 and ``record`` 23
+       of 23 included; own checks 11 of 11 pass with the figures of ``rel14``;
+       exit status 0 after 2,143 s
+   * - ``release-1.4``
+     - ``signoff run signoff/pebble_trk.toml --release`` on the ``rel14b``
+       layout, with nothing beside it
+     - SIGNOFF PASS, 29 checks passing, ``goals`` 7 of 7 and ``record`` 23
+       of 23 included (the release bars); mutants 26 of 30 over all modules
+       and 19 of 20 in control logic; exit status 0 after 1,417 s
+
+The clean checkouts have no locked folder beside them, so their ``lock``
+check prints N/A; the run in the working tree above compares them.
+
+The last lines of the ``release-1.4`` run::
+
+   PASS  drc          3 of 3 items passed, 1383 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS pebble_trk: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Mutant 0 in the release runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off draws the same 30 mutants over all modules in every run of this
+RTL. Mutant 0 holds ``pass <= cur_last_pass`` at 1 where the window unit
+loads its operand-row selection (``u_window.select_load``); the extra loads
+fall in passes whose lane results are discarded (Mutants record), no bench
+run catches it, and the command replaces a mutant that a proof shows to
+change no output. In the whole runs without ``--release`` (``r14``,
+``rel14``) that proof ended in about 11 seconds, and the mutant was replaced:
+26 of 30 caught. In both release runs the proof's first step had not ended
+after about three minutes, the command's time for it at ``patience = 3``;
+the second step ended with no verdict, and the mutant stood as a survivor: 25
+of 30. The first release run shared the cores with the extra DRC run; the
+second ran alone and missed the same way, so the load was not the cause. The
+other proofs also ran slower in the release runs (mutant 11's first step 100
+s against 33 s), but why mutant 0's took over sixteen times as long was not
+found: the command's proof scripts were not read. With ``patience = 10``
+(commit d22ad8c) the command gives each step ten times its base time. In
+the ``release-1.4`` run that followed, the first step ended in 8 seconds, as
+in the runs without ``--release``, and the mutant was replaced. So that run
+does not show that the longer time was needed: what held the proof for over
+three minutes in the two earlier release runs is not known, and a release
+verdict on this RTL can turn on it.
+
+The bar of 26 of 30 is met with no mutant to spare, and in the release runs
+it rests on that one proof. The four other survivors change no port output
+under legal stimulus (Mutants record), so no new test was found for them.
+
+Extra DRC rules and density, release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run on the ``rel14`` layout (own ``--out``, ``patience = 10``) ended every
+part in 66 minutes; the first release run shared its cores for the last 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time (s)
+     - Markers
+   * - Main deck, front end and back end
+     - 749 and 791
+     - 0
+   * - Density
+     - 1,189
+     - 0
+   * - Extra rules, six parts
+     - 680 to 3,607
+     - 0
+   * - Wells (NW, NBL)
+     - 558
+     - 1,548 NW.b1, 258 in each of the black boxes of ``u_wbank1`` to
+       ``u_wbank6`` as on release 1.3, not counted by the check
+
+Density by layer: Activ 35.15% (35% to 55%), GatPoly 25.54% (at least 15%),
+Metal1 to Metal5 40.88%, 39.01%, 38.04%, 43.05% and 47.17% (35% to 60%),
+TopMetal1 and TopMetal2 37.79% and 38.27% (25% to 70%).
