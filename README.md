@@ -133,7 +133,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through detailed placement, a placement and constraint
 sanity check, equivalence of the placed netlist with the RTL, the early
 sign-off on the placed layout and the floorplan and scan-order check; on a
-clean checkout of commit 83f59b8 it passed 6 of 6 steps in 261 s. Other targets:
+clean checkout of commit 961c98d it passed 6 of 6 steps in 269 s. Other targets:
 
 | Target | Result |
 |---|---|
