@@ -1,6 +1,6 @@
 HANDOFF := build/handoff
-HANDOFF_ODB := $(RESULTS)/6_final.odb
-HANDOFF_GDS := $(FINAL)/pebble_trk.gds
+HANDOFF_ODB ?= $(RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(FINAL)/pebble_trk.gds
 HANDOFF_MODES := func shift mbist
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_VIEW_SDC := constraints/pebble_trk_view.sdc
