@@ -19,18 +19,30 @@ CHECKS_FLOW := $(abspath $(FLOW_BUILD))
 CHECKS_SYNTH_NETLIST := $(CHECKS_FLOW)/synth/pebble_trk.v
 CHECKS_PLACED_DEF := $(CHECKS_FLOW)/def/3_5_place_dp.def
 
-# placed design, or the routed one with its own netlist and extracted parasitics
+# placed design, or the routed one with its own netlist and extracted parasitics; eco is the
+# routed release 1.5 layout, whose simulations take the patched RTL, testbench and cases
+CHECKS_SOURCES :=
+CHECKS_GDS := $(CHECKS_FLOW)/final/pebble_trk.gds
 ifeq ($(CHECKS_STAGE),final)
 CHECKS_DEF := $(CHECKS_FLOW)/def/6_final.def
 CHECKS_NETLIST := $(CHECKS_FLOW)/final/pebble_trk.v
 CHECKS_SPEF := $(CHECKS_OUT)/pebble_trk.spef
+else ifeq ($(CHECKS_STAGE),eco)
+CHECKS_DEF := $(CHECKS_FLOW)/def/record/6_final.def
+CHECKS_NETLIST := $(CHECKS_FLOW)/final/record/pebble_trk.v
+CHECKS_GDS := $(CHECKS_FLOW)/final/record/pebble_trk.gds
+CHECKS_SPEF := $(CHECKS_OUT)/pebble_trk.spef
+CHECKS_SOURCES := build/eco/
+CHECKS_SYNTH_NETLIST := $(abspath build/eco/synth/pebble_trk.v)
 else ifeq ($(CHECKS_STAGE),placed)
 CHECKS_DEF := $(CHECKS_PLACED_DEF)
 CHECKS_NETLIST := $(CHECKS_OUT)/pebble_trk.v
 CHECKS_SPEF :=
 else
-$(error CHECKS_STAGE is placed or final, not $(CHECKS_STAGE))
+$(error CHECKS_STAGE is placed, final or eco, not $(CHECKS_STAGE))
 endif
+CHECKS_RTL := $(CHECKS_SOURCES)rtl/trk_pkg.sv $(filter-out $(CHECKS_SOURCES)rtl/trk_pkg.sv,$(wildcard $(CHECKS_SOURCES)rtl/*.sv))
+CHECKS_BENCH := $(CHECKS_SOURCES)tb/pebble_trk_tb.sv $(CHECKS_SOURCES)tb/activity_tb.sv
 
 CHECKS_SCAN_REPORT ?= $(CHECKS_FLOW)/orfs/logs/ihp-sg13g2/pebble_trk/base/3_3_place_gp.log
 CHECKS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -46,16 +58,16 @@ CHECKS_WORKLOADS := full quarter idle
 .PHONY: checks check-scan check-mbist-netlist check-xprop check-xprop-layout check-gating check-power check-enables \
   check-tm2 check-pins check-ir-picture checks-bad check-scan-bad check-mbist-netlist-bad check-xprop-bad \
   check-gating-bad check-power-bad check-enables-bad check-tm2-bad check-pins-bad check-ir-picture-bad \
-  check-clock-tree check-clock-tree-bad check-wells check-wells-bad check-scan-hops check-scan-hops-bad
+  check-clock-tree check-clock-tree-bad check-xprop-layout-bad check-wells check-wells-bad check-scan-hops check-scan-hops-bad
 
 .PRECIOUS: $(CHECKS_OUT)/sim/%.f $(CHECKS_OUT)/sim/%.log $(CHECKS_OUT)/sim/%.window $(CHECKS_OUT)/sim/%.vcd \
   $(CHECKS_OUT)/power/%.log
 
 CHECKS_TARGETS := check-scan check-scan-hops check-mbist-netlist check-xprop check-gating check-power check-enables \
   check-tm2 check-pins check-ir-picture
-# the placed design has no clock tree yet
-ifeq ($(CHECKS_STAGE),final)
-CHECKS_TARGETS += check-clock-tree
+# routed layouts only: the clock tree, and the four-state check on the routed netlist
+ifneq ($(filter final eco,$(CHECKS_STAGE)),)
+CHECKS_TARGETS += check-clock-tree check-xprop-layout
 endif
 
 # Every check runs, and the step fails after the summary if any of them failed.
@@ -148,11 +160,13 @@ define xprop
 endef
 
 check-xprop: $(CHECKS_SYNTH_NETLIST)
-	$(call xprop,rtl/trk_pkg.sv $(filter-out rtl/trk_pkg.sv,$(wildcard rtl/*.sv)) $(CHECKS_RTL_MODELS),,$(CHECKS_DIR)/xprop/rtl)
-	$(call xprop,$(CHECKS_CELLS) $(CHECKS_MACRO_MODELS) $<,$(SIM_NETLIST_OPTIONS),$(CHECKS_DIR)/xprop/synth)
+	$(call xprop,$(CHECKS_RTL) $(CHECKS_RTL_MODELS),,$(CHECKS_DIR)/xprop/$(if $(CHECKS_SOURCES),eco_)rtl)
+	$(call xprop,$(CHECKS_CELLS) $(CHECKS_MACRO_MODELS) $<,$(SIM_NETLIST_OPTIONS),$(CHECKS_DIR)/xprop/$(if $(CHECKS_SOURCES),eco_)synth)
 
 check-xprop-layout: $(CHECKS_NETLIST)
 	$(call xprop,$(CHECKS_CELLS) $(CHECKS_MACRO_MODELS) $<,$(SIM_NETLIST_OPTIONS),$(CHECKS_OUT)/xprop/layout)
+
+check-xprop-layout-bad: check-xprop-bad
 
 check-xprop-bad:
 	! ( $(call xprop,$(CHECKS_CELLS) $(CHECKS_MACRO_MODELS) tests/cases/xcheck_bad/pebble_trk.v,$(SIM_NETLIST_OPTIONS),$(CHECKS_DIR)/bad/xprop) )
@@ -169,9 +183,9 @@ check-gating-bad:
 # workload runs on the layout's netlist: figures first, then the window with its activity
 $(CHECKS_OUT)/sim/%.f: $(CHECKS_NETLIST)
 	mkdir -p $(@D)
-	printf '%s\n' rtl/trk_pkg.sv $(CHECKS_CELLS) $(CHECKS_MACRO_MODELS) $< tb/pebble_trk_tb.sv tb/activity_tb.sv > $@
+	printf '%s\n' $(CHECKS_SOURCES)rtl/trk_pkg.sv $(CHECKS_CELLS) $(CHECKS_MACRO_MODELS) $< $(CHECKS_BENCH) > $@
 
-$(CHECKS_OUT)/sim/%.log: $(CHECKS_OUT)/sim/%.f tb/pebble_trk_tb.sv tb/activity_tb.sv
+$(CHECKS_OUT)/sim/%.log: $(CHECKS_OUT)/sim/%.f $(CHECKS_BENCH)
 	$(SIM_RUN) $(call SIM_FILES,$<) $(call SIM_TOP,activity_tb) $(SIM_NETLIST_OPTIONS) +test=$(subst quarter,quarter_load,$(subst full,full_load,$*)) \
 	  > $@.part 2>&1 || (tail -20 $@.part; exit 1)
 	mv $@.part $@
@@ -202,7 +216,7 @@ endef
 $(CHECKS_OUT)/power/%.log: $(CHECKS_OUT)/sim/%.vcd scripts/power.tcl $(CHECKS_DEF) $(CHECKS_SPEF)
 	$(call power_run,$*,)
 
-$(CHECKS_DIR)/final/pebble_trk.spef: $(CHECKS_DEF) scripts/extract.tcl
+$(CHECKS_OUT)/pebble_trk.spef: $(CHECKS_DEF) scripts/extract.tcl
 	mkdir -p $(@D)
 	CHECK_LEFS="$(LEFS)" CHECK_LIBS="$(CHECKS_TYPICAL_LIBS)" CHECK_DEF=$< CHECK_SPEF=$@.part \
 	  CHECK_RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules $(CHECKS_OPENROAD) scripts/extract.tcl \
@@ -304,14 +318,14 @@ $(CHECKS_OUT)/clock/%.figures: $(CHECKS_DEF) $(CHECKS_SPEF) $(SDC_FILES) scripts
 	  $(CHECKS_OPENROAD) scripts/clock_tree.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
 	mv $@.part $@
 
-ifeq ($(CHECKS_STAGE),final)
+ifneq ($(filter final eco,$(CHECKS_STAGE)),)
 check-clock-tree: $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_OUT)/clock/$(corner).figures) $(CHECKS_CLOCK_TARGETS) \
   scripts/clock_tree.py
 	$(CHECKS_PYTHON) scripts/clock_tree.py --targets $(CHECKS_CLOCK_TARGETS) -o $(CHECKS_OUT)/clock/report.txt \
 	  $(filter %.figures,$^)
 else
 check-clock-tree:
-	@echo "clock tree: the placed design has no tree yet, so run this check with CHECKS_STAGE=final"; exit 1
+	@echo "clock tree: the placed design has no tree yet, so run this check with CHECKS_STAGE=final or eco"; exit 1
 endif
 
 # $(1) targets, $(2) figures, $(3) report, $(4) the fault that the report must name
@@ -355,7 +369,7 @@ mkdir -p $(dir $(3)) && timeout 3600 taskset -c $(CHECKS_WELLS_CPUS) klayout -b 
   $(CHECKS_PYTHON) scripts/drc_markers.py $(3).lyrdb --log $(3).log --rules $(CHECKS_WELL_RULES)
 endef
 
-check-wells: $(CHECKS_FLOW)/final/pebble_trk.gds
+check-wells: $(CHECKS_GDS)
 	$(call wells_run,$<,pebble_trk,$(CHECKS_OUT)/wells/wells)
 
 # two untied wells 1 um apart must give one NW.b1 marker

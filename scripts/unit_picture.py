@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--congestion", help="congestion report of the global router")
     parser.add_argument("--routes", action="store_true", help="draw the routed signal wires, dimmed")
+    parser.add_argument("--mark", help="pattern of cell and net names to mark, with their wires")
     parser.add_argument("--title", default="")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("-o", "--output", required=True)
@@ -62,6 +63,11 @@ def main():
     hot_layer = layout.layer(102, 0)
     label_layer = layout.layer(103, 0)
     route_layer = layout.layer(104, 0)
+    mark_layer = layout.layer(105, 0)
+    mark_route_layer = layout.layer(106, 0)
+    mark = re.compile(args.mark) if args.mark else None
+    marked = 0
+    net_marked = False
     patterns = [(name, re.compile(pattern)) for name, pattern, _ in UNITS]
 
     dbu = 1000
@@ -85,6 +91,9 @@ def main():
         elif line.startswith("END NETS"):
             break
         elif in_nets:
+            found = re.match(r"\s*- (\S+)", line)
+            if found:
+                net_marked = bool(mark and mark.search(found.group(1).replace("\\", "")))
             points = re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", line)
             previous = None
             for x, y in points:
@@ -92,7 +101,10 @@ def main():
                     x = previous[0] if x == "*" else int(x)
                     y = previous[1] if y == "*" else int(y)
                     box = kdb.Box(min(previous[0], x), min(previous[1], y), max(previous[0], x), max(previous[1], y))
-                    top.shapes(route_layer).insert(box.enlarged(100, 100))
+                    if net_marked:
+                        top.shapes(mark_route_layer).insert(box.enlarged(1500, 1500))
+                    else:
+                        top.shapes(route_layer).insert(box.enlarged(100, 100))
                     previous = (x, y)
                 elif x != "*" and y != "*":
                     previous = (int(x), int(y))
@@ -110,6 +122,9 @@ def main():
                 top.shapes(macro_layer).insert(box)
                 top.shapes(label_layer).insert(kdb.Text(name.split(".")[0], box.center().x, box.center().y))
                 continue
+            if mark and mark.search(name):
+                top.shapes(mark_layer).insert(box.enlarged(12000, 12000))
+                marked += 1
             for unit, pattern in patterns:
                 if pattern.search(name):
                     top.shapes(layers[unit]).insert(box.enlarged(200, 200))
@@ -150,13 +165,17 @@ def main():
     add(macro_layer, "#404040", 0, frame="#d0d0d0", width=2)
     add(outline_layer, "#000000", 1, frame="#d0d0d0", width=2)
     add(hot_layer, "#ffffff", 1, frame="#ffffff", width=1)
+    add(mark_route_layer, "#00ffff", 0)
+    add(mark_layer, "#000000", 1, frame="#00ffff", width=3)
     add(label_layer, "#ffffff", 0)
     view.zoom_fit()
     height = round(args.width * top.bbox().height() / max(top.bbox().width(), 1))
     view.save_image(args.output, args.width, height)
 
     legend = ", ".join(f"{name} {counts[name]}" for name, _, _ in UNITS if counts[name])
-    print(f"{args.output}: {legend}; congestion markers {hot}")
+    print(f"{args.output}: {legend}; congestion markers {hot}" + (f"; marked cells {marked}" if mark else ""))
+    if mark and not marked:
+        sys.exit(f"unit_picture: no cell matches {args.mark}")
 
 
 if __name__ == "__main__":
