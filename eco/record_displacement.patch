@@ -153,7 +153,31 @@ diff -ruN a/tb/pebble_trk_tb.sv b/tb/pebble_trk_tb.sv
      if (test != "") begin
        $readmemh({folder, "core.hex"}, core_mem);
        $readmemh({folder, "ring.hex"}, ring_mem);
-@@ -384,8 +384,9 @@
+@@ -353,8 +353,10 @@
+   // records, sampled a quarter period after each edge
+   initial begin : record_monitor
+     logic [191:0] expected;
++    logic [63:0] held_data;
+     int expected_edge;
+     int measured;
++    held_data = '0;
+     wait (started);
+     forever begin
+       @(posedge clk);
+@@ -367,6 +369,12 @@
+         fail($sformatf("scan_out is %h in function", scan_out));
+       if (!rst_n && out_valid !== 1'b0)
+         fail("out_valid high while rst_n is low");
++      // between records out_data holds the last one, and zero from a core reset to the first
++      if (!rst_n)
++        held_data = '0;
++      if ((!rst_n || core_acting) && out_valid !== 1'b1 && out_data !== held_data)
++        fail($sformatf("out_data is %h with out_valid low at edge %0d, expected the held %h", out_data, edge_count,
++                       held_data));
+       // both low in function, and held from the end of the march to the next core reset
+       if (!rst_n) begin
+         mbist_done_edge = -1;
+@@ -384,8 +392,9 @@
          if (expected[191])
            fail($sformatf("unexpected record %h", out_data));
          else if (out_data !== expected[63:0] || edge_count != expected_edge)
@@ -165,3 +189,72 @@ diff -ruN a/tb/pebble_trk_tb.sv b/tb/pebble_trk_tb.sv
          if (!expected[191]) begin
            measured = edge_count - int'(expected[127:96]);
            if (measured > latency_max)
+@@ -403,6 +412,7 @@
+           end
+           record_index++;
+         end
++        held_data = out_data;
+       end else if (!expected[191] && edge_count > expected_edge) begin
+         fail($sformatf("record %0d (%h) missing at edge %0d", record_index, expected[63:0], expected_edge));
+         record_index++;
+diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
+--- a/tests/gen_cases.py
++++ b/tests/gen_cases.py
+@@ -201,6 +201,7 @@
+             tie_records = [(r.row, r.col) for r in sc.model.records[before:]]
+     expect((28, 117) in tie_records and (27, 172) in tie_records, "edges: flat-window ties %s" % tie_records)
+     edges_table(sc, shift)
++    edges_displacement(sc, shift)
+     stats = sc.model.stats
+     for name in ("retired_no_valid_offset", "short_search", "dropped_edge", "missed", "dropped_covered"):
+         expect(stats.get(name), "edges: no case of " + name)
+@@ -210,6 +211,23 @@
+     return sc
+ 
+ 
++def edges_displacement(sc, shift):
++    """Large displacements, one of them reached through a pending sum, so that each bit of the
++    records' displacement field takes a value apart from its neighbours."""
++    steps = [(48, 0), (-24, 0), (24, 0), (-10, -30)]
++    for k, (displacement, pending) in enumerate(steps):
++        if pending:
++            belt_scene(sc, shift, 14, 490 + k)
++            sc.frame(pending, words=2000, gap_after=model.IDLE_CYCLES)
++        shift += displacement + pending
++        belt_scene(sc, shift, 14, 480 + k)
++        before = len(sc.model.records)
++        info = sc.frame(displacement)
++        fields = {r.displacement for r in sc.model.records[before:]}
++        expect(info["tracked"] and fields == {displacement + pending},
++               "edges: displacement %d gave records with %s" % (displacement + pending, fields))
++
++
+ # matches one row and column from a candidate on either side, with many bits set in the rows and
+ # columns that the distance comparators see; the candidate at trailer index j is covered by COVER[j]
+ COVER = [(6, 14, 1), (7, 47, -1), (14, 78, 1), (15, 231, -1), (22, 46, 1), (23, 15, -1), (30, 78, 1),
+@@ -623,7 +641,7 @@
+         sc.ring_reset(3)
+         sc.ring_shift(S_B.pack() << 2 | 0b11, bits=66, ignored=2)
+         ring_done(sc)
+-        check_frame(sc, 0, 850 + j % 20, cands=())
++        check_frame(sc, j + 1, 850 + j % 20, cands=(), displacement=1)
+         sc.ring_at_edge(sc.now())
+         sc.ring_shift(S_A.pack())
+         sc.read_status()
+@@ -689,13 +707,15 @@
+         sc.ring_shift(S_A.pack() << 2 | 0b10, bits=66, ignored=2, check=True)
+         sc.frame(0, PAIRS[:2])
+         ring_done(sc, 20)
+-        check_frame(sc, 0, 905 + k, cands=())
++        check_frame(sc, 1, 905 + k, cands=(), displacement=1)
+         sc.ring_at_edge(sc.now() + 20)
+         sc.read_status()
+         ring_done(sc)
+         sc.ring_at_edge(sc.now())
+         sc.write_settings(S_A)
+         ring_done(sc, 20)
++    moved = [r for r in sc.model.records if r.displacement == 1]
++    expect(len(moved) >= 40, "resets: %d records carry a displacement" % len(moved))
+     return sc
+ 
+ 

@@ -21,6 +21,8 @@ extra_rules = false
 [frozen]
 start = "$flow/def/6_final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_out.out_data[15]$_DFFE_PP0P__46"]
+reason = "the tie cell that held the record register's bits [19:14] low has no load left after the ECO and is removed with its net"
 
 # Release 1.5: at most 1% more power than release 1.4 over the full-load tracking window,
 # setup slack of at least 5% of the period at the slow corner, and hold slack no thinner
@@ -36,6 +38,20 @@ min = 0.365
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.063
+
+# The patched testbench must see a record field that stays zero, one that does not hold
+# between records, and one that is five bits wide.
+[[fault]]
+patch = "tests/faults/record_field_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/record_field_unheld.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/record_field_narrow.patch"
+fails = "bench"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
