@@ -15,9 +15,11 @@ way and gave eight cases (R6-1 to R6-8). The power recovery of release 1.4
 (the bank pair gates, the isolation of the ingest control's reads, the tree
 plan for synthesis's register gates, the ring's rebuilt tree and the input
 stage's regions) was reviewed the same way and gave seven cases (R7-1 to
-R7-7). Each row gives the failing case, its severity,
-the fix, and the test or run that covers it. Bench runs are named by their
-``+test`` argument.
+R7-7). The displacement field of release 1.5 (bits [21:14] of every record,
+added by a functional ECO on the routed release 1.4 layout) was reviewed the
+same way and gave three cases (R8-1 to R8-3). Each row gives the failing
+case, its severity, the fix, and the test or run that covers it. Bench runs
+are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -440,3 +442,50 @@ the fix, and the test or run that covers it. Bench runs are named by their
      - Reworded in Clocks and clock gating; the saving is measured (the bank
        column's tree at quarter load 0.40 mW in e7, 0.15 mW in e9).
      - Power record (Release 1.4)
+   * - R8-1
+     - The first row of the case table under Displacement field gives a
+       frame accepted after dropped frames its own displacement plus the
+       pending sum. A frame dropped as early, by a refused header, or by an
+       over-count whose candidate words are discarded in Hunt sets the lost
+       state instead, and the next accepted frame sends no record, as the
+       second row says. In ``framing`` the frame with a header of 1 that
+       follows the early frame of 150 words retires every track, while the
+       first row gives its records a field of 1.
+     - minor
+     - The first row now covers only frames dropped as truncated or
+       malformed with no word discarded since, a row for the frames that set
+       the lost state was added, and the interface description names the
+       same two kinds.
+     - ``framing`` (early, refused-header and over-count frames)
+   * - R8-2
+     - The bench compares ``out_data`` only in cycles with ``out_valid``
+       high, and every record of ``resets`` carries a displacement of 0, so
+       the held field and its zero after a core reset, stated in the
+       interface description (Records) and under Displacement field, are
+       checked by no run. A record register that loads bits [21:14] on every
+       edge, so that the field changes to the next frame's displacement when
+       that frame starts while ``out_valid`` is low, would pass all 12 bench
+       runs, and so would one without a reset on these bits.
+     - minor
+     - The release 1.5 bench checks ``out_data`` in every cycle, against the
+       last record while ``out_valid`` is low and against zero from each core
+       reset to the first record. In ``resets`` the frames of the ring-reset
+       loop and of the last loop move by 1, so that 48 of its records carry
+       a displacement of 1, and the record held at the core resets of the
+       last loop's second and third rounds carries it.
+     - every bench run; faults ``record_field_unheld`` and
+       ``record_field_zero`` fail the bench
+   * - R8-3
+     - The generated cases give the field only the values -8 to 8 (0 to 6,
+       8, -1, -4 and -8), so displacement bits 4 to 6 (record bits [20:18])
+       are 1 only in negative values, together with bit 7. Each bit takes
+       both values, but a field of 5 bits sign-extended from bit 4, or bits
+       [21:18] in any order, would pass every bench run. A record can carry
+       any value from -64 to 64.
+     - minor
+     - ``edges`` adds frames moved by +48, -24, +24 and -40, the last
+       through a truncated frame's pending sum of -30, so that bits 4 and 5
+       differ from bit 7 in both directions. Bits 6 and 7 still differ in no
+       record: a record with bit 6 set and bit 7 clear needs a displacement
+       of exactly 64 and a track predicted at row -4, which no run makes.
+     - ``edges``; fault ``record_field_narrow`` fails the bench

@@ -164,13 +164,25 @@ Records
      - confidence after this frame, 1 to 15
    * - [31:24]
      - frame number: frames accepted since the core reset before this one, modulo 256
-   * - [23:14]
+   * - [23:22]
      - zero
+   * - [21:14]
+     - displacement of the frame in tile rows, signed (release 1.5; zero in
+       release 1.4)
    * - [13:0]
      - SAD of the match
 
 ``out_data`` holds the last record while ``out_valid`` is low, and is zero
 after a core reset until the first record.
+
+The displacement field is the effective displacement by which the frame moved
+the predictions of its live tracks: the header's displacement plus the pending
+sum of the frames dropped before it as truncated or malformed (specification,
+Displacement of dropped frames), in two's complement. A frame that follows a
+refused header, an early frame or discarded words has no live track and sends
+no record. Every record of one frame carries the same value.
+Release 1.4 sends zero in bits [23:14]. Release 1.5 adds the displacement and
+changes nothing else at the ports.
 
 Ring registers
 --------------

@@ -273,6 +273,48 @@ A record leaves on ``out_*`` for every confirmed, non-duplicate match, in slot
 order, as a single-cycle pulse of ``out_valid``. There is no backpressure. The
 fields are given in the interface description (Records).
 
+Displacement field
+~~~~~~~~~~~~~~~~~~
+
+From release 1.5 on, bits [21:14] of a record carry the effective displacement
+``d`` of the record's frame, the value by which the predictor moved every live
+track of that frame (Region search), as an 8-bit two's complement number. The
+predictor loads ``d`` into its displacement register when the frame is
+accepted and holds it until the next frame is accepted. The record register
+takes the field with the rest of the record, so the field is held while
+``out_valid`` is low and is zero after a core reset until the first record.
+
+A record always carries the displacement of its own frame. Every record of a
+frame is registered during the frame's regions (Schedule), before its
+candidates are taken, and the parser refuses every word until tracking ends
+(Framing), so the next header cannot reach the predictor while a record of the
+frame is still to come.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Displacement field
+   * - Frame accepted after frames dropped as truncated or malformed, with
+       no word discarded since
+     - its own displacement plus the pending sum, for example 6 for a header
+       of 2 after a truncated frame whose header gave 4
+   * - Frame accepted after a refused header, an early frame or words
+       discarded in Hunt
+     - no record: the lost state retires every live track before the first
+       region
+   * - Frame accepted in the lost state, or with an effective displacement
+       outside -128 to 127
+     - no record: every live track is retired before the first region
+   * - Frame after such a frame
+     - its own effective displacement; the lost frame cleared the pending sum
+       and the lost state when it was accepted
+   * - First frame after a core reset
+     - no record: no track is live
+   * - Core reset during a frame
+     - records in flight are lost (Resets), and the field reads zero until the
+       next record
+
 Schedule
 --------
 
