@@ -372,3 +372,29 @@ delay against the top's ideal clock, as before.
 
 Not checked on this layout: the GDS (copied from the flow and not read back)
 and the views of the test modes, which are not written.
+
+Views of the release 1.5 layout
+-------------------------------
+
+``make handoff`` now writes the views from the ECO layout. It was run in the
+working tree at commit 738697b on the layout of run ``eco-w2`` into
+``build/handoff``, and ``make handoff-check`` passed. The GDS is the ECO's own,
+equal byte for byte to ``build/flow/final/record/pebble_trk.gds``, and the
+netlist holds the 16 new buffers. The extraction covered 51,110 nets with
+771,360 pieces of metal (51,095 and 770,792 on release 1.4). The netlist with
+each corner's SPEF and the functional SDC found no setup miss and a worst
+hold slack of +0.09, +0.10 and +0.06 ns at the slow, typical and fast corners,
+as on release 1.4.
+
+For comparison, release 1.4's views were written again from the rebuilt
+release 1.4 layout into ``build/handoff14`` (``make handoff
+HANDOFF=build/handoff14 HANDOFF_ODB=... HANDOFF_GDS=...``). Under the test top,
+which has no clock tree, both releases read the same three misses at the slow
+corner: setup on ``mbist_done`` by 0.070 ns, and hold from ``in_data[21]`` by
+2.504 ns and from ``ring_in`` by 0.303 ns, the block's insertion delay against
+the top's ideal clock. The record of release 1.4 named only the first. The
+Liberty files of the two releases differ in many values; they were not
+compared arc by arc.
+
+Not checked on this layout: the GDS (copied from the flow and not read back)
+and the views of the test modes, which are not written.
