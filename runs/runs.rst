@@ -677,3 +677,23 @@ buffers.
      - 0
      - 871,160 (cells, sign-off)
      - signoff_release.rst
+   * - eco-w1 (working tree at 315cfee)
+     - release 1.5: the ECO on the rebuilt release 1.4 layout (16 buffers, one tie cell removed)
+     - sign-off: fails on ``frozen`` (the removed tie cell not yet listed) and ``record`` (no rows yet); 29 checks pass, mutants 26 of 30
+     - +0.513 (sign-off)
+     - 0
+     - +0.092 (sign-off, fast)
+     - 0 at the end
+     - 0
+     - 871,384 (cells, sign-off)
+     - release15_eco.rst
+   * - eco-w2 (working tree at 738697b)
+     - the same layout, the patched bench with the hold check and the new cases, ``--record``
+     - sign-off: 30 checks pass, fails on ``mutants`` (25 of 30: mutant 0's proof undecided); own checks 12 of 12
+     - +0.513 (sign-off)
+     - 0
+     - +0.092 (sign-off, fast)
+     - 0 at the end
+     - 0
+     - 871,384 (cells, sign-off)
+     - release15_eco.rst

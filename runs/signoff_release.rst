@@ -605,3 +605,59 @@ part in 66 minutes; the first release run shared its cores for the last 30.
 Density by layer: Activ 35.15% (35% to 55%), GatPoly 25.54% (at least 15%),
 Metal1 to Metal5 40.88%, 39.01%, 38.04%, 43.05% and 47.17% (35% to 60%),
 TopMetal1 and TopMetal2 37.79% and 38.27% (25% to 70%).
+
+Release 1.5
+-----------
+
+Release 1.5 is the ECO of ``runs/release15_eco.rst`` on the release 1.4
+layout, signed off with ``signoff/pebble_trk_eco.toml``, which includes the
+locked limits of ``pebble_trk_eco`` and adds the release 1.5 goals and the
+``[frozen]`` table. Release 1.4 is still built and signed off with its own
+configuration by the same ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+   * - ``eco-w1``
+     - ``signoff run signoff/pebble_trk_eco.toml`` in the working tree at
+       315cfee, with the own checks beside it
+     - SIGNOFF FAIL, 29 checks passing; ``frozen`` failed on the removed tie
+       cell, which the table did not yet list, and ``record`` had no rows;
+       mutants 26 of 30 (mutants 0 and 11 proved to change no output);
+       1,600 s
+   * - ``eco-ff``
+     - ``--only frozen,faults`` at 58bf42e
+     - both pass: the tie cell listed under ``except`` with its reason, and
+       the three record-field faults each fail the bench
+   * - ``eco-w2``
+     - ``signoff run signoff/pebble_trk_eco.toml --record`` at 738697b, with
+       the own checks and the extra DRC run beside it
+     - SIGNOFF FAIL, 30 checks passing; ``mutants`` 25 of 30 over all
+       modules: mutant 0's proof logs stayed empty and it counted as a
+       survivor; wrote the 21 figures of ``pebble_trk_eco`` into
+       ``runs/signoff.csv``; 1,897 s
+   * - extra DRC (``eco-w2`` layout)
+     - ``signoff run signoff/pebble_trk_eco_drc_extra.toml --only drc``
+     - EXTRA_DRC_VERDICT_TBD
+   * - CI (working tree clone at 14d336b, with the extra DRC run beside it)
+     - ``.ci/run``
+     - 5 of 6 steps: the release 1.4 bench step failed on mutants at 25 of
+       30, mutant 0 again unproved; the release 1.5 bench in the same step
+       did not run; 372 s
+
+Mutant 0 again
+~~~~~~~~~~~~~~
+
+The patched RTL draws the same 30 mutants over all modules as release 1.4's,
+and the same four survivors besides mutant 0 (Mutants record). Mutant 0 is
+proved to change no output in some runs and not in others: proved in
+``eco-w1``, not in ``eco-w2`` and not in the CI clone above, both of which
+shared the machine with the extra DRC run. In the runs that missed, the
+proof steps' logs for mutant 0 are empty, while every other mutant's proof
+ended with a verdict. The bar of 26 of 30 is met only when that proof ends,
+and none of the other survivors can be caught at the ports (Mutants record),
+so no test was added. The release 1.5 sign-off runs below were run with
+nothing else on the machine.
