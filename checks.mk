@@ -41,6 +41,7 @@ CHECKS_SPEF :=
 else
 $(error CHECKS_STAGE is placed, final or eco, not $(CHECKS_STAGE))
 endif
+CHECKS_DESIGN := $(CHECKS_SOURCES)design.json
 CHECKS_RTL := $(CHECKS_SOURCES)rtl/trk_pkg.sv $(filter-out $(CHECKS_SOURCES)rtl/trk_pkg.sv,$(wildcard $(CHECKS_SOURCES)rtl/*.sv))
 CHECKS_BENCH := $(CHECKS_SOURCES)tb/pebble_trk_tb.sv $(CHECKS_SOURCES)tb/activity_tb.sv
 
@@ -58,7 +59,7 @@ CHECKS_WORKLOADS := full quarter idle
 .PHONY: checks check-scan check-mbist-netlist check-xprop check-xprop-layout check-gating check-power check-enables \
   check-tm2 check-pins check-ir-picture checks-bad check-scan-bad check-mbist-netlist-bad check-xprop-bad \
   check-gating-bad check-power-bad check-enables-bad check-tm2-bad check-pins-bad check-ir-picture-bad \
-  check-clock-tree check-clock-tree-bad check-xprop-layout-bad check-wells check-wells-bad check-scan-hops check-scan-hops-bad
+  check-clock-tree check-clock-tree-bad check-xprop-layout-bad check-mutant-trace check-mutant-trace-bad check-wells check-wells-bad check-scan-hops check-scan-hops-bad
 
 .PRECIOUS: $(CHECKS_OUT)/sim/%.f $(CHECKS_OUT)/sim/%.log $(CHECKS_OUT)/sim/%.window $(CHECKS_OUT)/sim/%.vcd \
   $(CHECKS_OUT)/power/%.log
@@ -67,7 +68,7 @@ CHECKS_TARGETS := check-scan check-scan-hops check-mbist-netlist check-xprop che
   check-tm2 check-pins check-ir-picture
 # routed layouts only: the clock tree, and the four-state check on the routed netlist
 ifneq ($(filter final eco,$(CHECKS_STAGE)),)
-CHECKS_TARGETS += check-clock-tree check-xprop-layout
+CHECKS_TARGETS += check-clock-tree check-xprop-layout check-mutant-trace
 endif
 
 # Every check runs, and the step fails after the summary if any of them failed.
@@ -380,3 +381,18 @@ check-wells-bad:
 	  > $(CHECKS_DIR)/bad/wells/summary.txt
 	grep -q '^NW.b1  *1$$' $(CHECKS_DIR)/bad/wells/summary.txt
 	@echo "wells failed on two untied wells 1 um apart, as it must"
+
+# Mutant 0 of the sign-off's draw holds 'pass <= cur_last_pass' at 1 in the window unit's select
+# load. The sign-off's proof that it changes no output ends without a verdict in most runs
+# (signoff/pending), so this check stands in for it: every output port at every clock edge of
+# every bench run, on the RTL and on the mutated copy. The bad input drops the last pass's load.
+MUTANT_TRACE = python3 scripts/mutant_trace.py --design $(CHECKS_DESIGN) --file $(CHECKS_SOURCES)rtl/trk_window.sv \
+  --old '(pass <= cur_last_pass)' $(addprefix --models ,$(CHECKS_RTL_MODELS)) \
+  --top-file tests/mutant_trace/port_trace.sv --sim '$(SIM_RUN) $(call SIM_FILES,{files}) $(call SIM_TOP,port_trace) {args}'
+
+check-mutant-trace:
+	$(MUTANT_TRACE) --new "(1'b1)" --out $(CHECKS_OUT)/mutant_trace
+
+check-mutant-trace-bad:
+	! $(MUTANT_TRACE) --new '(pass < cur_last_pass)' --out $(CHECKS_DIR)/bad/mutant_trace
+	@echo "mutant trace failed on a change that drops the last pass's select load, as it must"
