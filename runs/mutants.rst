@@ -136,3 +136,45 @@ that never close showed, but the mutants are simulated on a netlist from
 which synthesis leaves the assertions out, and no port-level test can see a
 gate that opens too often. It stays a survivor. The control survivor is the
 table's write enable stuck at 1, as before.
+
+Release 1.5
+-----------
+
+The patched RTL of release 1.5 draws the same 30 mutants over all modules
+and the same survivors: mutant 0 (``pass <= cur_last_pass`` held at 1 in the
+window unit's select load) and the four of release 1.4. The three planted
+faults in the record's displacement field each fail the patched bench
+(``signoff/pebble_trk_eco.toml``, ``[[fault]]``).
+
+The sign-off replaces mutant 0 only when its proof ends, and in most runs of
+this session it did not: proved in ``eco-w1``, unproved in ``eco-w2``, in the
+CI clone at 14d336b and in both configurations of ``rel15``, where its proof
+logs are empty while every other mutant's proof ends with a verdict. The bar
+of 26 of 30 then reads 25, with no test that could catch an equivalent
+mutant. The mutant bar of both configurations is therefore pending with a
+``tool:`` reason, and ``make check-mutant-trace`` stands in for the proof: it
+runs all twelve bench runs on the RTL and on a copy with the mutation, and
+compares every output port at every falling clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Runs
+     - Samples compared
+     - Differences
+   * - release 1.4 (``rtl/``)
+     - 12
+     - 948,659
+     - 0
+   * - release 1.5 (``build/eco/rtl``)
+     - 12
+     - 978,432
+     - 0
+   * - release 1.4 with ``pass < cur_last_pass`` instead (the bad input)
+     - 12
+     - 804,880
+     - 3 runs differ
+
+This compares the bench's stimulus only, so it is weaker than the proof that
+it stands in for.
