@@ -176,8 +176,53 @@ Sign-off runs
      - the tie cell listed under ``except``; three faults caught
    * - ``eco-w2``
      - working tree at 738697b, ``--record``
-     - see below
-     -
+     - SIGNOFF FAIL (30 passed)
+     - ``mutants`` 25 of 30: mutant 0's proof ended without a verdict; wrote
+       the record of ``pebble_trk_eco``
+   * - ``rel15``
+     - clean checkout of cbb46b9, ``make signoff``
+     - SIGNOFF FAIL (30 passed) for both layouts
+     - ``mutants`` 25 of 30 in both, as in ``eco-w2``; own checks 12 of 12 on
+       both; both final DEFs equal to the working tree's
 
-The own checks on the ECO layout (``make checks CHECKS_STAGE=eco``, run
-``checks-eco1`` on 315cfee with the first bench) passed 11 of 11.
+The own checks on the ECO layout (``make checks CHECKS_STAGE=eco``) passed 11
+of 11 in run ``checks-eco1`` (315cfee, the first bench) and 12 of 12, with the
+four-state check of the routed netlist, in run ``checks-eco2`` (738697b) and
+in ``rel15``. The mutant bar's shortfall and the check that stands in for the
+proof are in the sign-off record (Release 1.5) and the mutants record.
+
+.. list-table:: Release 1.5 against release 1.4 (sign-off on ``rel15`` and ``eco-w2``, own checks on ``checks-eco2``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+     - Target
+   * - Sign-off power, full-load tracking window
+     - 47.25 mW
+     - 47.25 mW (47.251)
+     - at most 47.72 mW
+   * - Setup slack, slow corner, ``func`` and ``mbist``
+     - +0.513 ns
+     - +0.513 ns
+     - at least +0.365 ns
+   * - Hold slack, fast corner
+     - +0.092 ns
+     - +0.092 ns
+     - at least +0.063 ns
+   * - Quarter-load standard cells
+     - 8.237 mW, 36.6%
+     - 8.238 mW, 36.6%
+     - at most 8.57 mW and 37%
+   * - Full load and idle, standard cells
+     - 22.519 and 0.930 mW
+     - 22.520 and 0.930 mW
+     - at most 25.07 and 1.131 mW
+   * - Static drop per rail at full load
+     - 1.14% and 1.12%
+     - 1.14% and 1.12%
+     - at most 1.6%
+   * - Cells moved and removed
+     -
+     - 0 moved, 0 resized, 1 removed (listed), 16 added
+     - 0 apart from listed exceptions

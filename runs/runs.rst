@@ -697,3 +697,23 @@ buffers.
      - 0
      - 871,384 (cells, sign-off)
      - release15_eco.rst
+   * - rel15 (commit cbb46b9)
+     - both layouts from a clean checkout, make signoff
+     - sign-off of both: 30 checks pass, ``mutants`` 25 of 30 (mutant 0 unproved); own checks 12 of 12 on each
+     - +0.513 (sign-off)
+     - 0
+     - +0.092 (sign-off, fast)
+     - 0 at the end
+     - 0
+     - 871,384 (cells, sign-off, release 1.5)
+     - signoff_release.rst, release15_eco.rst
+   * - release-1.5
+     - rel15 ECO layout, ``--release``, alone
+     - sign-off with the release bars: fails on ``mutants`` alone (25 of 30, mutant 0 unproved, open as ``tool:``)
+     - +0.513 (sign-off)
+     - 0
+     - +0.092 (sign-off, fast)
+     - 0 at the end
+     - 0
+     - 871,384 (cells, sign-off)
+     - signoff_release.rst

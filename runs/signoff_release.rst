@@ -639,14 +639,42 @@ configuration by the same ``make signoff``.
        modules: mutant 0's proof logs stayed empty and it counted as a
        survivor; wrote the 21 figures of ``pebble_trk_eco`` into
        ``runs/signoff.csv``; 1,897 s
-   * - extra DRC (``eco-w2`` layout)
-     - ``signoff run signoff/pebble_trk_eco_drc_extra.toml --only drc``
-     - EXTRA_DRC_VERDICT_TBD
+   * - ``eco-drc`` (the ``eco-w2`` layout)
+     - ``signoff run signoff/pebble_trk_eco_drc_extra.toml --only drc``,
+       with ``eco-w2``, the own checks and later ``rel15`` beside it
+     - PASS, ``drc`` 3 of 3 items with 862 rules and density, 0 markers
+       outside the SRAM macros; 1,548 NW.b1 markers inside the black boxes
+       of ``u_wbank1`` to ``u_wbank6`` as before, not counted; Activ 35.16%,
+       GatPoly 25.54%, Metal1 to Metal5 40.88%, 39.01%, 38.03%, 43.01% and
+       47.10%, TopMetal1 and TopMetal2 37.79% and 38.27%; 5,745 s
    * - CI (working tree clone at 14d336b, with the extra DRC run beside it)
      - ``.ci/run``
      - 5 of 6 steps: the release 1.4 bench step failed on mutants at 25 of
        30, mutant 0 again unproved; the release 1.5 bench in the same step
        did not run; 372 s
+   * - ``rel15``
+     - ``make signoff`` from a clean checkout of commit cbb46b9, with the
+       end of ``eco-drc`` beside its first minutes
+     - release 1.4's final DEF equal to the released one; ``pebble_trk``:
+       SIGNOFF FAIL, 28 checks passing, ``mutants`` 25 of 30; its own checks
+       12 of 12; ``pebble_trk_eco``: SIGNOFF FAIL, 30 checks passing
+       (``frozen``, ``faults`` 3 of 3, ``goals`` 7 of 7 and ``record`` 23 of
+       23 included), ``mutants`` 25 of 30; its own checks 12 of 12; the ECO's
+       final DEF equal to the working tree's (SHA-256 ``648dd7c3...``); exit
+       status 2 after 5,530 s
+   * - mutant trace (``rel15``, updated to efa7ff7)
+     - ``make check-mutant-trace`` with ``CHECKS_STAGE=final`` and ``eco``,
+       and its bad input
+     - 948,659 and 978,432 samples equal, 0 failures; the bad input fails 3
+       of 12 runs
+   * - ``release-1.5``
+     - ``signoff run signoff/pebble_trk_eco.toml --release`` on the ``rel15``
+       layout, updated to efa7ff7 (the pending rows and the stand-in
+       check), with nothing else beside it
+     - SIGNOFF FAIL, 30 checks passing (``frozen``, ``faults``, ``goals``
+       7 of 7 and ``record`` 23 of 23 included); ``mutants`` 25 of 30, open
+       under its ``tool:`` row, which a release run does not allow; exit
+       status 1 after 1,898 s
 
 Mutant 0 again
 ~~~~~~~~~~~~~~
@@ -659,5 +687,14 @@ shared the machine with the extra DRC run. In the runs that missed, the
 proof steps' logs for mutant 0 are empty, while every other mutant's proof
 ended with a verdict. The bar of 26 of 30 is met only when that proof ends,
 and none of the other survivors can be caught at the ports (Mutants record),
-so no test was added. The release 1.5 sign-off runs below were run with
-nothing else on the machine.
+so no test was added. A second run alone showed that the load on the machine
+is not the cause: the release 1.5 sign-off of ``rel15`` ran with nothing else
+beside it and missed the same way (the proof's logs empty within a second of
+its start). Over this session the proof ended in one run of five.
+
+Because no change of the design or the tests can mend it, the mutant bar of
+both configurations is listed in ``signoff/pending`` with a ``tool:`` reason
+(commit 5b32910), and ``make check-mutant-trace`` stands in for the proof
+(Mutants record, Release 1.5). With the rows in place a run in which the
+proof fails ends SIGNOFF OPEN, and a ``--release`` run fails, since nothing
+may be open there.

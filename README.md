@@ -10,115 +10,143 @@ the east edge. It is one flat block on IHP SG13G2 with a 137 MHz core clock, a
 20 MHz configuration ring, 12 SRAM macros, full scan, memory BIST and three
 levels of clock gating.
 
-![Routed layout, cells coloured by unit](doc/pebble_trk_layout.png)
+![Release 1.5 routed layout, cells coloured by unit, the ECO's cells and wires marked in cyan](doc/pebble_trk_eco_layout.png)
 
-The picture shows the routed layout with the routing dimmed: the eight window
-banks down the west edge, the template macros (north) and track tables
-(south), the lanes in red in a row under the template macros, the rest of the
-correlation array in orange, the window unit in blue, the ingest unit in
-light blue, the best-match logic in green, the duplicate set in yellow-green,
-the record output in yellow at the east edge, the predictor in purple, the
-track table control in magenta, the bank and table wrappers in brown, the
-clock and ring control in teal and the clock tree in white
-(`make doc/pebble_trk_layout.png`).
+The picture shows the routed release 1.5 layout (run `eco-w2`) with the
+routing dimmed: the eight window banks down the west edge, the template macros
+(north) and track tables (south), the lanes in red in a row under the template
+macros, the rest of the correlation array in orange, the window unit in blue,
+the ingest unit in light blue, the best-match logic in green, the duplicate
+set in yellow-green, the record output in yellow at the east edge, the
+predictor in purple, the track table control in magenta, the bank and table
+wrappers in brown, the clock and ring control in teal and the clock tree in
+white. The 16 cells and 16 nets of the release 1.5 ECO are marked in cyan,
+from the predictor (south) to the record register at the east edge (`make
+doc/pebble_trk_eco_layout.png`). Release 1.4's layout, rebuilt as it was
+released, is `doc/pebble_trk_layout.png`.
 
-**Status: release 1.4, signed off.** A clean checkout of commit d22ad8c builds
-the release 1.4 layout and signs it off (`make signoff`, run `rel14b`:
-SIGNOFF PASS and 11 of 11 own checks), and the `--release` run on it
-(`release-1.4`) gives SIGNOFF PASS (`runs/signoff_release.rst`). Release 1.4 recovers power at quarter
-load without changing function: quarter load draws 8.237 mW of standard cells
-(36.6% of full load) against 9.525 mW (38.0%) in release 1.3, full load 22.52
-against 25.07 mW, and idle 0.930 against 1.129 mW. The causes and each
-change's effect are in `runs/power.rst` (Release 1.4). Every record, cycle
-and port behaviour of release 1.3 is kept, and the testbench is that of
-release 1.3. What remains open is listed below.
-
-Release 1.3 stays buildable: `make signoff` on a clean checkout of commit
-f1eb22b rebuilds its layout (run `g2`, layout commit 7c0a962) byte for byte
-and signs it off (run `head14`, `runs/signoff_release.rst`).
+**Status: release 1.5, not signed off: one item open in each configuration, the mutant bar, because of a fault of the sign-off's proof (listed as `tool:` in `signoff/pending`).** Release 1.5 adds the frame's effective
+displacement to bits [21:14] of every record (`doc/interface.rst`, Records).
+It is a functional ECO on the routed release 1.4 database: release 1.4's RTL,
+testbench, cases, constraints and flow scripts are unchanged, `make` still
+rebuilds release 1.4's final DEF byte for byte, and the ECO is a scripted
+stage on it (`flow/record_eco.tcl`, flow variant `record`) with the RTL, model
+and test changes as a patch (`eco/record_displacement.patch`) that `make`
+applies to a copy under `build/eco`. The record register's bits [21:14]
+already existed as scan flops with their inputs tied low, so the ECO adds 16
+buffers in fill sites, removes one tie cell and reroutes 28 nets; no cell of
+release 1.4 moved. The record of the change is `runs/release15_eco.rst`.
+A clean checkout of commit cbb46b9 builds both layouts with `make signoff`
+(run `rel15`, 92 minutes): release 1.4's final DEF equals the released one
+byte for byte, the ECO's equals the working tree's, both sign-off
+configurations pass every check but `mutants` (30 checks each, `record` 23 of
+23 and `goals` 7 of 7 included), and the own checks pass 12 of 12 on each
+layout. The mutant bar reads 25 of 30 against 26 in both, because the
+sign-off's proof that mutant 0 changes no output ended without a verdict;
+it did end in run `eco-w1` and in release 1.4's passing runs, where 26 were
+caught. `make check-mutant-trace` stands in for that proof and passes on both
+RTLs (`runs/mutants.rst`). The `--release` run on the `rel15` ECO layout
+(run `release-1.5`) passes every check but `mutants` and so fails, since a
+release run allows nothing open (`runs/signoff_release.rst`, Release 1.5).
+Release 1.4 stays buildable and is rebuilt by the same `make signoff`.
 
 ## Targets and results
 
-Release 1.4 figures come from the layout of commit 46b1d16, built in the
-working tree as run `r14` and signed off there with `--record` (commit 7cb9df5 holds the record),
-and rebuilt from clean checkouts of commits daad787 and d22ad8c as runs `rel14` and `rel14b`
-with the same figures (their two final DEFs are equal, byte for byte);
-release 1.3 figures from run `g2` (commit 7c0a962). Runs are described in
-`runs/` (`runs/signoff_release.rst` for the releases).
+Release 1.5 figures come from the ECO layout built in the working tree at
+commit 738697b, signed off there with `--record` as run `eco-w2` (all checks
+but `mutants`, see the open items), and from the own checks on it (run
+`checks-eco2`); the clean build `rel15` gave the same ECO DEF, byte for byte, and the same figures (its `record` check: 23 of 23). Release 1.4 figures come from the layout of
+commit 46b1d16, built in the working tree as run `r14` and signed off there
+with `--record` (commit 7cb9df5 holds the record), and rebuilt from clean
+checkouts of commits daad787 and d22ad8c as runs `rel14` and `rel14b` with the
+same figures (their two final DEFs are equal, byte for byte, and equal to the
+one rebuilt in this working tree). Runs are described in `runs/`
+(`runs/signoff_release.rst` for the releases).
 
-| Target | Limit | Release 1.3 (run `g2`) | Release 1.4 (run `r14`) | Source |
+| Target | Limit | Release 1.4 (run `r14`) | Release 1.5 (run `eco-w2`) | Source |
 |---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 220 ps setup uncertainty | 7.30 ns; release 1.4 at least 5% of it (+0.365 ns) | setup slack +0.748 ns (`func`, `mbist`) | +0.513 ns (`func`, `mbist`), +16.0 ns (`shift`) | sign-off `slack`, `goals` |
-| Hold at all three corners, 50 ps uncertainty | 0 ns; release 1.4 no thinner than release 1.3 | +0.063 ns (fast), +0.166 (typical), +0.297 (slow) | +0.092 ns (fast), +0.142 (typical), +0.193 (slow) | sign-off `slack`, `goals` |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 220 ps setup uncertainty | 7.30 ns; at least 5% of it (+0.365 ns) | setup slack +0.513 ns (`func`, `mbist`), +16.0 ns (`shift`) | +0.513 ns (`func`, `mbist`), +16.0 ns (`shift`); the new paths +5.36 ns | sign-off `slack`, `goals` |
+| Hold at all three corners, 50 ps uncertainty | 0 ns; no thinner than release 1.3's +0.063 ns | +0.092 ns (fast), +0.142 (typical), +0.193 (slow) | +0.092 ns (fast), +0.142 (typical), +0.193 (slow); the new paths +0.319 ns (fast) | sign-off `slack`, `goals` |
 | Ring clock 20 MHz asynchronous, scan shift 25 MHz | met | 60 of 60 slack items pass | 60 of 60 slack items pass | sign-off `slack`, `crossings` |
-| West input 3.3 ns, east output 3.65 ns, ring 20 ns | at mean clock arrival | held by the SDC; port registers within 0.099 ns | held by the SDC; port registers within 0.111 ns | sign-off `sdc`, `clocks` |
-| Clock tree of `clk` and `ring_clk` | derived in the specification, within 20% | `clk` 1,081 buffers, 8 to 18 stages, 1.78 to 2.62 ns at slow; `ring_clk` 26 buffers; 30 of 30 targets | `clk` 1,205 buffers (1,120 derived), 10 to 17 stages, 1.84 to 2.68 ns at slow; `ring_clk` 35 buffers (32), 4 to 5 stages, 0.88 to 0.94 ns; 30 of 30 targets | `check-clock-tree` |
+| West input 3.3 ns, east output 3.65 ns, ring 20 ns | at mean clock arrival | held by the SDC; port registers within 0.111 ns | held by the SDC; port registers within 0.110 ns | sign-off `sdc`, `clocks` |
+| Clock tree of `clk` and `ring_clk` | derived in the specification, within 20% | `clk` 1,205 buffers (1,120 derived), 10 to 17 stages, 1.84 to 2.68 ns at slow; `ring_clk` 35 buffers (32), 4 to 5 stages; 30 of 30 targets | unchanged (frozen): the same figures, 30 of 30 targets | `check-clock-tree`, sign-off `frozen` |
 | Latency, last window-row read to record | 12 cycles | 10 cycles | 10 cycles | bench `full_load`, RTL assertion |
 | Cycles per pass | 8 | 8 | 8 | bench `full_load` |
-| Outline about twice as wide as tall | 1.85 to 2.15 | core 2,679.36 x 1,360.80 um (1.969) | the same | sign-off `placement` |
-| Utilization, cells and macros over the core | 52% | 52.7% | 52.2% | sign-off `placement` |
-| Global-route overflow before detailed routing | none | none (0 tracks) | none (0 tracks); one intermediate repair round left 2, cleared by the next | global-route log of the run |
-| Scan connections | derived in the specification (Scan) | mean 20.2 to 24.3 um, longest 276 um | mean 20.2 to 25.0 um a connection on the `clk` chains (26.0 on the ring chain), 158 mm in all, longest 584 um; at most 60 | `check-scan-hops` |
-| Static drop at full load (2% at 1.25 times) | 1.6% per rail | 1.14% (`VSS`), 1.00% (`VDD`) | 1.14% (13.7 mV, `VSS`), 1.12% (13.4 mV, `VDD`) | sign-off `ir` |
-| Sign-off power, full-load tracking window | release 1.4 no higher than 51.42 mW | 51.42 mW (clock 15.07) | 47.25 mW (clock 11.09, leakage 0.047) | sign-off `power`, `goals` |
-| Standard-cell full-load power, whole frames | release 1.4 no higher than 25.07 mW | 25.067 mW | 22.519 mW | `check-power` (typical corner, estimate) |
-| Standard-cell quarter-load power | at most 40% of full; release 1.4 at most 37% and 8.57 mW | 38.0% (9.525 mW) | 36.6% (8.237 mW) | `check-power` (typical corner, estimate) |
-| Standard-cell idle power | at most 15% of full; release 1.4 no higher than 1.131 mW | 4.5% (1.129 mW) | 4.1% (0.930 mW) | `check-power` (typical corner, estimate) |
-| Flops behind clock gates | at least 90% | 98.7% | 98.7% (6,943 of 7,034) | `check-gating` |
+| Outline about twice as wide as tall | 1.85 to 2.15 | core 2,679.36 x 1,360.80 um (1.969) | the same (frozen) | sign-off `placement`, `frozen` |
+| Utilization, cells and macros over the core | 52% | 52.2% | 52.2% | sign-off `placement` |
+| Global-route overflow before detailed routing | none | none (0 tracks) | none: the ECO's incremental routing ends with 0 router violations | global-route log of the run |
+| Cells moved and removed by the ECO | 0, apart from listed exceptions | | 0 moved, 0 resized, 1 removed (the tie cell left without a load, listed), 16 added, 28 nets rerouted | sign-off `frozen` |
+| Scan connections | derived in the specification (Scan) | mean 20.2 to 25.0 um a connection on the `clk` chains (26.0 on the ring chain), 158 mm in all, longest 584 um; at most 60 | the same chains (983 x 6, 980, 156 flops), 157.8 mm | `check-scan`, `check-scan-hops` |
+| Static drop at full load (2% at 1.25 times) | 1.6% per rail | 1.14% (13.7 mV, `VSS`), 1.12% (13.4 mV, `VDD`) | 1.14% (13.7 mV, `VSS`), 1.12% (13.4 mV, `VDD`) | sign-off `ir` |
+| Sign-off power, full-load tracking window | release 1.4 no higher than 51.42 mW; release 1.5 at most 47.72 mW (1% over release 1.4) | 47.25 mW (clock 11.09, leakage 0.047) | 47.25 mW (47.251; clock 11.09, leakage 0.047) | sign-off `power`, `goals` |
+| Standard-cell full-load power, whole frames | at most 25.07 mW | 22.519 mW | 22.520 mW | `check-power` (typical corner, estimate) |
+| Standard-cell quarter-load power | at most 40% of full; at most 37% and 8.57 mW | 36.6% (8.237 mW) | 36.6% (8.238 mW) | `check-power` (typical corner, estimate) |
+| Standard-cell idle power | at most 15% of full; at most 1.131 mW | 4.1% (0.930 mW) | 4.1% (0.930 mW) | `check-power` (typical corner, estimate) |
+| Flops behind clock gates | at least 90% | 98.7% (6,943 of 7,034) | 98.7% (6,943 of 7,034) | `check-gating` |
 | Macro enables in idle | none | 0 cycles | 0 cycles | `check-enables` |
-| Macro enable-cycles, quarter to full | at most 55% | 48.4% (3,176 of 6,556) | 48.4% (3,176 of 6,556) | `check-enables` |
+| Macro enable-cycles, quarter to full | at most 55% | 48.4% (3,176 of 6,556) | 48.4% | `check-enables` |
 | MBIST on the routed netlist | done at the 2,582nd edge, every macro's fault found | 13 of 13 runs pass | 13 of 13 runs pass | `check-mbist-netlist` (zero delay) |
+| Control outputs known after reset, routed netlist | none unknown | pass (run `rel15`) | pass | `check-xprop-layout` |
+| Mutant 0 changes no output (stands in for the sign-off's proof) | every port equal at every edge of the 12 bench runs | 948,659 samples equal (run `rel15`) | 978,432 samples equal | `check-mutant-trace` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | pass | pass | `check-tm2` |
 | DRC and LVS | clean | 0 markers (main deck), LVS pass | 0 markers (main deck), LVS pass | sign-off `drc`, `lvs` |
-| Extra DRC rules | clean | 0 markers in 862 rules | 0 markers in 862 rules (outside the SRAMs' black boxes) | extra DRC run on `rel14` (66 minutes) |
-| Density | kit's density rules | met: Activ 35.20% (35% asked), 0 markers | met: Activ 35.15%, GatPoly 25.54%, Metal1 to Metal5 38.0% to 47.2%, TopMetal1 and TopMetal2 37.8% and 38.3%; 0 markers | extra DRC run on `rel14` |
-| Cells | about 31,000 | 38,256 after synthesis | 37,606 after synthesis | sign-off `size` |
+| Extra DRC rules and density | clean | 0 markers in 862 rules; Activ 35.15% | 0 markers in 862 rules; Activ 35.16%, GatPoly 25.54%, Metal1 to Metal5 38.0% to 47.1% (run `eco-drc`) | extra DRC runs (about 66 minutes) |
+| Cells | about 31,000 | 37,606 after synthesis | 37,604 after synthesis of the patched RTL (the ECO's netlist is release 1.4's with 16 buffers more and one tie cell less) | synthesis log, sign-off `size` |
 | Coverage | 90% of lines and branches | 99.4% and 98.2% | 99.4% and 98.2% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (25 in run `rel15`, mutant 0 unproved) | 25 of 30 in runs `eco-w2` and `rel15`, 26 in `eco-w1`; 19 of 20; pending (`tool:`) | sign-off `mutants` |
 
-Power of the full-load tracking window at the typical corner is 47.25 mW by the sign-off's `power` check (51.42 mW at release 1.3), of which 11.09 mW is the clock network (15.07) and 0.047 mW leakage. The project's split by workload, unit and phase is in
-`runs/power.rst`. The full-load drop map of the sign-off run is
-`doc/pebble_trk_ir_full_load.png`.
+Power of the full-load tracking window at the typical corner is 47.25 mW by
+the sign-off's `power` check in both releases, of which 11.09 mW is the clock
+network and 0.047 mW leakage; the ECO's buffers switch only when a frame
+starts. The project's split by workload, unit and phase is in `runs/power.rst`.
+The full-load drop maps of the sign-off runs are
+`doc/pebble_trk_eco_ir_full_load.png` (release 1.5, run `eco-w2`) and
+`doc/pebble_trk_ir_full_load.png` (release 1.4, run `rel15`).
 
-Release 1.4 changes, against release 1.3:
+Release 1.5 changes, against release 1.4:
 
-- Synthesis prices power by the activity of the quarter-load run of the RTL
-  and chooses the register gates by it (632 gates instead of 1,150).
-- Each facing pair of banks has a clock gate below the banks' unit gate, so
-  that during ingest the tree runs beyond the pair gates only to the pair
-  being written.
-- The ingest control's reads of the captured word are held at zero outside
-  its header, count and candidate states.
-- Placement keeps none of the repairs that its timing-driven mode made while
-  the cells were still heaped; the delay registers of the captured word are
-  held on the spine.
-- The ring's tree above its register gates is built again alone after the
-  core clock's, so that its buffer count follows its own sinks.
-- After global routing, hold is repaired with more margin, and the routed
-  nets are held 20% under their capacitance limits, because sign-off scales
-  the extracted capacitance by 1.12 at the slow corner.
-- The project's power check holds the release targets, and the sign-off
-  configuration bounds power, setup and hold as goals.
+- Bits [21:14] of every record hold the frame's effective displacement
+  (specification, Records, Displacement field). Bits [23:22] stay zero, and
+  nothing else at the ports changes.
+- The ECO stage feeds the record register's existing bits [21:14] from the
+  predictor's displacement register, each through a buffer beside the source
+  and one halfway along the 1.2 mm route, placed in runs of fill cells; the
+  tie cell that held six of the bits low goes. Clock tree, scan chains,
+  pins and every other cell stay as they were, which the sign-off's `frozen`
+  check holds against release 1.4's final DEF.
+- The patched testbench also checks `out_data` in every cycle (the last
+  record held between records, zero after a core reset), and its `edges` and
+  `resets` runs give the field values that set each bit apart. Three planted
+  faults in the field each fail it.
+- The own checks run on both layouts, now with the four-state check on the
+  routed netlist too (`check-xprop-layout`).
+
+Release 1.4 recovered power at quarter load against release 1.3 (quarter
+load 8.237 against 9.525 mW of standard cells, full load 22.52 against
+25.07 mW, sign-off power 47.25 against 51.42 mW); its changes are listed in
+`runs/power.rst` (Release 1.4) and `runs/signoff_release.rst`.
 
 The kit's extra DRC rules and density rules, which the sign-off leaves out
 above 10,000 cells, were run on the release 1.3 layout (run `g2`, 69
-minutes) and on the release 1.4 layout built from a clean checkout (run
-`rel14`, 66 minutes): 862 rules and every density rule, no marker outside the
-SRAMs' black boxes, Activ 35.15% against 35%. Inside the black boxes the
-well rules' 1,548 NW.b1 markers of earlier releases stand as before
-(`runs/signoff_release.rst`). The count of each master's Activ
-(`scripts/activ_estimate.py`) had estimated the same 35.15% before the run.
+minutes), on the release 1.4 layout (run `rel14`, 66 minutes: 862 rules and
+every density rule, no marker outside the SRAMs' black boxes, Activ 35.15%
+against 35%) and on the release 1.5 layout (run `eco-drc`, 96 minutes with other runs beside it: the same, Activ 35.16%). Inside the
+black boxes the well rules' 1,548 NW.b1 markers of earlier releases stand as
+before (`runs/signoff_release.rst`).
 
 ## Open items
 
-- **Pins moved between releases 1.1 and 1.2.** Before release 1.2 the pin placer ran again after global placement, so the ingest's RTL change moved 93 of the 127 signal pins (north and east, by up to 38 um; `doc/integration.rst`). The pins are frozen since release 1.2 (`flow/pins_frozen.tcl`, generated by `flow/freeze_pins.py`); release 1.4 keeps them.
+- **The mutant bar, in both configurations (pending, `tool:`).** The sign-off draws 30 mutants over all modules and replaces one that a proof shows to change no output. Mutant 0 (`pass <= cur_last_pass` held at 1 in the window unit's select load) is such a mutant, but its proof ended without a verdict, with empty logs, in runs `eco-w2`, `rel15` (both configurations) and a CI clone, and ended in `eco-w1` and in release 1.4's passing runs. Without it the bar reads 25 of 30 against 26, and no test can catch a mutant that changes no output. `make check-mutant-trace` stands in: every output port at every clock edge of the twelve bench runs is equal on the RTL and on the mutated copy (`runs/mutants.rst`). That comparison covers the bench's stimulus only.
+- **Bits 6 and 7 of the displacement field are never apart in the bench.** A record with bit 6 set and bit 7 clear needs a displacement of exactly 64 and a track predicted at row -4; no run makes one, so a swap of those two bits would pass the bench (`runs/release15_eco.rst`).
+- **The ECO's own count of rerouted nets (25) is below the sign-off's (28).** A comparison of the DEFs finds one more net with a changed route, whose connections are unchanged; how the sign-off counts the other two was not traced.
+- **Pins moved between releases 1.1 and 1.2.** Before release 1.2 the pin placer ran again after global placement, so the ingest's RTL change moved 93 of the 127 signal pins (north and east, by up to 38 um; `doc/integration.rst`). The pins are frozen since release 1.2 (`flow/pins_frozen.tcl`, generated by `flow/freeze_pins.py`); releases 1.4 and 1.5 keep them.
 - **The tree builder's balancing.** The `ring_clk` count now repeats within its band (33 to 37 buffers on the layouts of this release), because the part above its gates is rebuilt alone. The `clk` tree still varies between placements of the same netlist (1,146 to 1,276 buffers on the trials of release 1.4) and the longest path (17 stages) is at the derived limit (`runs/clock_tree.rst`).
 - **Setup margin fell** from +0.748 ns to +0.513 ns with the hold and capacitance repairs after global routing; it stays over the release goal of 0.365 ns (`runs/timing_closure.rst`).
 - **Repair buffers on the lanes' operand rows** draw 1.76 mW at full load, mostly the wire that they drive from the window buffer's registers to the lanes; no change of placement or RTL that was tried removes that wire (`runs/power.rst`).
 - **The isolation of the ingest control's reads holds the logic, not the wires.** Synthesis merges the isolating AND into the control's first gates, which lie near the predictor and the ring, so the captured word's wires still run there on every ingest cycle. Keeping the isolation as cells beside the delay registers drew more on its trial layout (run e17).
 - **Drop hot rows.** The worst drop of both rails still lies along the south edge of the lanes' regions (`VSS` 13.64 mV at 990 um from the die's bottom, `VDD` 13.36 mV at 986 um), where clock and repair buffers that the regions keep out crowd the first free rows (`doc/integration.rst`). It is within its limit and was not reduced.
 - **Cell count.** 37,606 cells after synthesis against the planned 31,000. `LANES` is 8, the setting nearest the plan; the window unit is twice its budget (`runs/synth_lanes.rst`).
-- **Mutants left.** Four of the draw over all modules survive: two lost resets (the request synchronizer's second stage and a table collar's `bist_loaded`), which no port shows since both flops are clocked while their reset is held (`runs/mutants.rst`), a constant bit of the pass row table that only a predicted column above the largest track column would reach, and MBIST mode held at 1 in a bank pair gate's request, which keeps that gate open and changes power only; the RTL assertion on idle pairs catches it in RTL simulation, but the mutant runs leave assertions out. The bar of 26 of 30 is met with 26. The draw also holds mutant 0, which no run catches and which the sign-off replaces once its proof shows that it changes no output. That proof ends in about 10 seconds in most runs, but in two release runs it had not ended after three minutes, the time-out then, and those runs failed at 25 of 30. The sign-off's time-outs are now ten times their base; the cause of the slow proofs is not known (`runs/signoff_release.rst`).
+- **Mutants left.** Over the release 1.4 RTL and the patched RTL alike, four of the draw over all modules survive: two lost resets (the request synchronizer's second stage and a table collar's `bist_loaded`), which no port shows since both flops are clocked while their reset is held (`runs/mutants.rst`), a constant bit of the pass row table that only a predicted column above the largest track column would reach, and MBIST mode held at 1 in a bank pair gate's request, which keeps that gate open and changes power only; the RTL assertion on idle pairs catches it in RTL simulation, but the mutant runs leave assertions out. The bar of 26 of 30 is met with 26. The draw also holds mutant 0, which no run catches and which the sign-off replaces once its proof shows that it changes no output. That proof ends in about 10 seconds in most runs, but in two release runs it had not ended after three minutes, the time-out then, and those runs failed at 25 of 30. The sign-off's time-outs are now ten times their base; the cause of the slow proofs is not known (`runs/signoff_release.rst`).
 - **Drop share left to the chip.** The specification's 1.6% at full load is the whole 2% at 1.25 times, so at 1.25 times the block's worst rail leaves the chip grid the rest (`doc/integration.rst`).
 - **MBIST on the routed netlist runs without delays** (zero-delay cell models, `-nospecify`); its timing rests on the sign-off's `mbist` mode (`runs/mbist_netlist.rst`).
 - **Power figures are estimates.** They use the typical corner and the SRAMs' Liberty, and leave out glitches. Release 1.4's synthesis prices power by one workload (quarter load, from its start); other workloads were not used to choose the gates.
@@ -130,21 +158,28 @@ The test command, which CI runs on a clean checkout, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow through detailed placement, a placement and constraint
+checks, then the lock, design and bench checks of release 1.5's patched copy,
+the flow through detailed placement, a placement and constraint
 sanity check, equivalence of the placed netlist with the RTL, the early
 sign-off on the placed layout and the floorplan and scan-order check; on a
 clean checkout of commit 961c98d it passed 6 of 6 steps in 269 s. Other targets:
 
 | Target | Result |
 |---|---|
-| `make flow-final` | synthesis to GDS under `build/flow` (about 5 minutes on 8 cores) |
+| `make flow-final` | release 1.4, synthesis to GDS under `build/flow` (about 5 minutes on 8 cores) |
+| `make check-release-def` | release 1.4's rebuilt final DEF against its released digest |
+| `make eco-source` | the patched copy of the RTL, model, cases generator and testbench, and its cases, under `build/eco` |
+| `make eco-synth` | synthesis of the patched RTL, the reference of the ECO's equivalence |
+| `make flow-record-eco` | release 1.5: the ECO stage on release 1.4's routed database, its final DEF and GDS (flow variant `record`) |
+| `make checks CHECKS_STAGE=eco` | the project's own checks on the release 1.5 layout |
 | `make flow-eco` | an ECO round on the routed database; `ECO_TRIAL_SDC=tests/cases/eco_trial/NAME.sdc` plants misses for a trial round |
 | `make checks CHECKS_STAGE=final` | the project's own checks on the final layout |
 | `make check-wells CHECKS_STAGE=final` | the kit's well rules on the flow's GDS with the SRAMs whole (about 20 minutes) |
-| `make signoff` | the layout from a clean checkout, the whole sign-off and the own checks |
-| `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlist and the SDC of each mode, in `build/handoff` |
+| `make signoff` | both layouts from a clean checkout, the release 1.4 DEF check, and the whole sign-off and the own checks of each |
+| `make handoff` | release 1.5's GDS, LEF, Liberty and SPEF at three corners, netlist and the SDC of each mode, in `build/handoff`; release 1.4's with `HANDOFF_ODB` and `HANDOFF_GDS` set to its layout (`doc/integration.rst`) |
 | `make cases` | the testbench's stimulus and expected results, from the reference model |
-| `signoff run signoff/pebble_trk_drc_extra.toml --only drc --out build/drc_extra` | the kit's extra and density DRC rules on the routed layout |
+| `signoff run signoff/pebble_trk_drc_extra.toml --only drc --out build/drc_extra` | the kit's extra and density DRC rules on the release 1.4 layout |
+| `signoff run signoff/pebble_trk_eco_drc_extra.toml --only drc --out build/drc_extra_eco` | the same on the release 1.5 layout |
 
 The sign-off command `signoff` is a required tool; only its `SIGNOFF PASS`
 counts as signed off. The tools that synthesize, place and route, simulate and
@@ -157,12 +192,13 @@ committed.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (release 1.4) |
+| `eco/` | release 1.5's RTL, model and test changes, as a patch |
 | `tb/`, `model/`, `tests/` | testbench, reference model, case generator and cases |
 | `constraints/` | SDC for the modes `func`, `shift` and `mbist`, the flow's SDC and the hand-off views' SDC |
 | `flow/` | floorplan, macro, pin, region, grid, scan, clock-gate, routing and ECO scripts, the frozen pin table, the metal fill rules and the clock-tree targets |
 | `scripts/` | the project's own checks, pictures and the CI sanity checks |
-| `signoff/` | the sign-off configurations, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of both releases, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, review table, verification, pictures |
 | `runs/` | run table and records |
 | `tools/` | everything that names the tools |
