@@ -162,7 +162,8 @@ checks, then the lock, design and bench checks of release 1.5's patched copy,
 the flow through detailed placement, a placement and constraint
 sanity check, equivalence of the placed netlist with the RTL, the early
 sign-off on the placed layout and the floorplan and scan-order check; on a
-clean checkout of commit 961c98d it passed 6 of 6 steps in 269 s. Other targets:
+clean checkout of commit c5accd2 it passed 6 of 6 steps in 383 s, with the mutant bar
+of release 1.4's configuration open under its `tool:` row (mutant 0 unproved again). Other targets:
 
 | Target | Result |
 |---|---|
