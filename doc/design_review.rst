@@ -485,7 +485,9 @@ are named by their ``+test`` argument.
      - minor
      - ``edges`` adds frames moved by +48, -24, +24 and -40, the last
        through a truncated frame's pending sum of -30, so that bits 4 and 5
-       differ from bit 7 in both directions. Bits 6 and 7 still differ in no
-       record: a record with bit 6 set and bit 7 clear needs a displacement
-       of exactly 64 and a track predicted at row -4, which no run makes.
+       differ from bit 7 in both directions. A later case in ``edges`` sets
+       bits 6 and 7 apart: a track held at table row -4 after a miss is found
+       at row 56 in a frame moved by +64 (field 0x40), the only displacement
+       with bit 6 set and bit 7 clear that the specification allows
+       (Displacement field).
      - ``edges``; fault ``record_field_narrow`` fails the bench

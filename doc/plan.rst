@@ -290,6 +290,12 @@ candidates are taken, and the parser refuses every word until tracking ends
 (Framing), so the next header cannot reach the predictor while a record of the
 frame is still to come.
 
+A record's field always lies in -64 to 64. A live track's table row lies in -4
+to 60 (Life cycle), and a record needs a valid offset, so the predicted row
+``row + d`` lies in -4 to 60 as well. Bit 7 of the field is therefore set only
+in negative values, and bit 6 differs from bit 7 only at ``d = 64``, which
+needs a track held at table row -4 after a miss and a block found at row 56.
+
 .. list-table::
    :header-rows: 1
 

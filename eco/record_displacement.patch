@@ -208,7 +208,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
      stats = sc.model.stats
      for name in ("retired_no_valid_offset", "short_search", "dropped_edge", "missed", "dropped_covered"):
          expect(stats.get(name), "edges: no case of " + name)
-@@ -210,6 +211,23 @@
+@@ -210,6 +211,50 @@
      return sc
  
  
@@ -228,11 +228,38 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
 +        expect(info["tracked"] and fields == {displacement + pending},
 +               "edges: displacement %d gave records with %s" % (displacement + pending, fields))
 +
++    # the only record that sets bit 6 of the field without bit 7 is d = 64 from a track at table row -4,
++    # so a track taken at row 0 misses once at row -4 and is then found at row 56
++    column = 124
++    belt_scene(sc, shift, 14, 484)
++    sc.label(0, column, 12, 14)
++    sc.frame(0, [(0, column)])
++    table = sc.model.tables[sc.model.parity]
++    slots = [s for s in sc.model.live if (table[s].row, table[s].col, table[s].age) == (0, column, 0)]
++    expect(len(slots) == 1, "edges: no track taken at row 0")
++    slot = slots[0]
++
++    shift -= 4
++    belt_scene(sc, shift, 14, 485)
++    sc.frame(-4)
++    entry = sc.model.tables[sc.model.parity][slot]
++    expect(slot in sc.model.live and (entry.row, entry.col, entry.conf) == (-4, column, 3),
++           "edges: slot %d not held at table row -4" % slot)
++
++    shift += 64
++    belt_scene(sc, shift, 14, 486)
++    sc.label(56, column, 12, 14)
++    before = len(sc.model.records)
++    info = sc.frame(64)
++    records = [(r.slot, r.row, r.col, r.sad, (r.word() >> 14) & 0xFF) for r in sc.model.records[before:]]
++    expect(info["tracked"] and records == [(slot, 56, column, 0, 0x40)] and sc.model.live == {slot},
++           "edges: displacement 64 from table row -4 gave %s" % records)
++
 +
  # matches one row and column from a candidate on either side, with many bits set in the rows and
  # columns that the distance comparators see; the candidate at trailer index j is covered by COVER[j]
  COVER = [(6, 14, 1), (7, 47, -1), (14, 78, 1), (15, 231, -1), (22, 46, 1), (23, 15, -1), (30, 78, 1),
-@@ -623,7 +641,7 @@
+@@ -623,7 +668,7 @@
          sc.ring_reset(3)
          sc.ring_shift(S_B.pack() << 2 | 0b11, bits=66, ignored=2)
          ring_done(sc)
@@ -241,7 +268,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
          sc.ring_at_edge(sc.now())
          sc.ring_shift(S_A.pack())
          sc.read_status()
-@@ -689,13 +707,15 @@
+@@ -689,13 +734,15 @@
          sc.ring_shift(S_A.pack() << 2 | 0b10, bits=66, ignored=2, check=True)
          sc.frame(0, PAIRS[:2])
          ring_done(sc, 20)

@@ -53,10 +53,18 @@ cases generator and the testbench that ``make eco-source`` writes under
 
 The copy's model writes the cases, its unit tests run first, and the bench
 keeps its twelve runs. Across them the field takes the values -40, -24, -8,
--4, -1, 0 to 6, 8, 24 and 48, so that every bit takes both values and bits 4
-and 5 differ from bit 7 both ways. Bits 6 and 7 are equal in every record. A
-record with bit 6 set and bit 7 clear needs a displacement of exactly 64 and
-a track predicted at row -4, and no run makes one.
+-4, -1, 0 to 6, 8, 24, 48 and 64, so that every bit takes both values and
+every bit differs from its neighbours in some record. A record's field always
+lies in -64 to 64 (specification, Displacement field), so bits 6 and 7 are
+apart only in a record with a displacement of exactly 64, which needs a track
+held at table row -4. ``edges`` makes one: a track found at row 0 misses in a
+frame moved by -4, which leaves it at its predicted row -4 with confidence 3,
+and the next frame, moved by +64, finds it at row 56 and sends a record with
+the field 0x40, while the frame's other 31 live tracks have no valid offset
+and retire. ``edges`` grew from 14 frames and 345 records to 17 frames and 410;
+the other eleven runs' cases are unchanged. With bits 6 and 7 of the field
+swapped in the record unit, the bench passed on the old cases and fails on
+the new ones ("displacement field -128, expected 64").
 
 Three planted faults in the copy's record unit each fail the bench
 (``signoff run signoff/pebble_trk_eco.toml --only frozen,faults``, run
@@ -141,10 +149,19 @@ their midpoints, in the nearest run of fill wide enough for them.
 The sign-off's ``frozen`` check compares the ECO's final DEF with release
 1.4's: ports, pins, pin order, outline and clock tree unchanged, no cell moved
 or resized, 16 added, 1 removed (the tie cell, listed with its reason), and 28
-nets rerouted by its count. The stage destroyed the wires of 25 nets, and the
-new buffers' nets are among them. A comparison of the two DEFs net by net finds
-one more net with a changed route (``_1492_``, a short Metal2 jog), whose
-connections are as before. How the check counts the other two is not known.
+nets rerouted by its count. The stage destroyed the wires of 25 nets: the
+eight displacement nets, the 16 new buffers' nets and the tie net that still
+holds bits 22 and 23 (``net43``). A comparison of the two final DEFs net by
+net (``NETS`` sections, connections and routing) finds 27 nets that differ:
+those 25, the tie net of the removed tie cell (``net46``), which goes with the
+cell and which the stage leaves out of its count, and ``_1492_``, a net from the ingest's
+candidate positions to the duplicate set, whose Metal2 segment at x = 2,256.5
+um, y = 236 to 274 um the detailed router moved aside by up to 1 um with
+three short jogs, beside a halfway buffer at about (2,253.6, 260.8) um
+(connections unchanged). The ``SPECIALNETS``
+are equal. The DEFs hold no 28th difference, so the sign-off's count of 28
+includes one item that is not a change of a net's connections or routing in
+the DEF; what it is was not found without reading the check's own scripts.
 
 Timing of the new paths at sign-off (run ``eco-w1``): setup slack +5.36 to
 +5.62 ns at the slow corner and hold slack +0.319 ns and more at the fast
