@@ -23,7 +23,15 @@ HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) HANDOFF_LEFS="$(LEFS)" HANDOFF_ODB=$(HANDOF
 handoff_boundary_free = test -s $(1) && grep -q '^create_clock' $(1) && \
   ! grep -n 'set_driving_cell\|set_drive \|set_load\|set_input_transition' $(1)
 
-.PHONY: handoff handoff-check handoff-check-bad
+# Each Liberty view read back again with the chip's registers at the block's mean register
+# arrival, measured first from the netlist and SPEF of the same corner
+handoff_latency = $(foreach corner,$(HANDOFF_CORNERS),\
+  HANDOFF_STEP=insertion HANDOFF_CORNER=$(corner) HANDOFF_SDC=$(HANDOFF_VIEW_SDC) \
+    HANDOFF_LIBS="$(call handoff_libs,$(corner))" $(HANDOFF_RUN) > $(HANDOFF)/check/insertion_$(corner).log 2>&1 && \
+  HANDOFF_STEP=latency HANDOFF_CORNER=$(corner) HANDOFF_SDC=$(HANDOFF_VIEW_SDC) \
+    HANDOFF_LIBS="$(call handoff_libs,$(corner))" $(HANDOFF_RUN) > $(HANDOFF)/check/latency_$(corner).log 2>&1 &&) true
+
+.PHONY: handoff handoff-check handoff-check-bad handoff-latency
 
 # the routed database is written with the final DEF
 $(RESULTS)/6_final.odb: $(DEFS)/6_final.def ;
@@ -47,8 +55,14 @@ handoff: $(HANDOFF_ODB) $(HANDOFF_GDS)
 	  HANDOFF_LIBS="$(call handoff_libs,$(corner))" $(HANDOFF_RUN) > $(HANDOFF)/check/views_$(corner).log 2>&1 &&) true
 	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_STEP=netlist HANDOFF_CORNER=$(corner) HANDOFF_MODE=func \
 	  HANDOFF_LIBS="$(call handoff_libs,$(corner))" $(HANDOFF_RUN) > $(HANDOFF)/check/netlist_$(corner).log 2>&1 &&) true
+	$(handoff_latency)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_boundary_free,$(HANDOFF)/check/view_$(corner).sdc) &&) true
 	ls -l $(HANDOFF)
+
+# the read-back at the insertion delay alone, on views already written (HANDOFF=build/handoff14 for
+# release 1.4)
+handoff-latency:
+	$(handoff_latency)
 
 handoff-check:
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_boundary_free,$(HANDOFF)/check/view_$(corner).sdc) &&) true

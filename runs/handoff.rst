@@ -398,3 +398,131 @@ compared arc by arc.
 
 Not checked on this layout: the GDS (copied from the flow and not read back)
 and the views of the test modes, which are not written.
+
+Read-back at the chip's clock arrival
+-------------------------------------
+
+The test top has an ideal clock, so it clocks the chip's registers at 0 ns
+while the block's registers see the clock after its insertion delay. The
+port budgets count from the mean register arrival, so that top reads
+misses that a chip with a balanced tree does not see. ``make handoff-latency``
+(also a step of ``make handoff``) reads each Liberty view back a second time
+with the chip's registers at the block's insertion delay. For each clock it
+adds a virtual clock of the same period and uncertainty, with a source
+latency equal to the mean register arrival, and moves every port delay of
+the view's SDC onto it. The block's clock pins keep the ideal edge. The mean
+comes from the hand-off netlist and SPEF of the same corner (midway between
+early and late arrival at every register clock pin, the macros left out, as
+the budgets leave them out; ``build/handoff/check/insertion_CORNER.txt``). An
+ideal clock with that latency on the block's own clock was tried first; the
+timer then subtracts the view's clock-tree arcs at the clock pin, which makes
+the result meaningless.
+
+.. list-table:: Mean register arrival in ns (release 1.5 views; release 1.4 within 0.3 ps)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk`` (6,878 registers)
+     - 2.530
+     - 1.575
+     - 1.033
+   * - ``ring_clk`` (156 registers)
+     - 0.851
+     - 0.541
+     - 0.363
+
+Worst slack per group of ports in ns, at the slow, typical and fast corners,
+release 1.5 (release 1.4's views are within 0.005 ns in every cell):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Ideal top, setup
+     - Ideal top, hold
+     - At the arrival, setup
+     - At the arrival, hold
+     - Sign-off, setup
+     - Sign-off, hold
+   * - ``in_data``
+     - 5.055 / 4.597 / 4.329
+     - -2.504 / -1.524 / -0.995
+     - 2.525 / 3.023 / 3.296
+     - 0.027 / 0.051 / 0.038
+     - 2.288 / 2.860 / 3.173
+     - 0.227 / 0.163 / 0.117
+   * - ``in_valid``
+     - 5.179 / 4.640 / 4.347
+     - -2.117 / -1.313 / -0.867
+     - 2.648 / 3.066 / 3.314
+     - 0.413 / 0.262 / 0.166
+     - 2.172 / 2.772 / 3.119
+     - 0.587 / 0.357 / 0.231
+   * - ``out_valid``, ``out_data``
+     - -0.054 / 1.285 / 2.033
+     - 2.866 / 1.755 / 1.136
+     - 2.476 / 2.860 / 3.066
+     - 0.336 / 0.180 / 0.103
+     - 2.551 / 2.904 / 3.095
+     - 0.500 / 0.283 / 0.172
+   * - ring ports
+     - 26.82 / 28.00 / 28.67
+     - -0.303 / -0.216 / -0.170
+     - 25.97 / 27.45 / 28.31
+     - 0.547 / 0.325 / 0.193
+     - 26.02 / 27.46 / 28.30
+     - 0.724 / 0.432 / 0.268
+   * - ``mbist_done``, ``mbist_fail``
+     - -0.070 / 1.288 / 2.054
+     - 3.053 / 1.852 / 1.176
+     - 2.460 / 2.862 / 3.087
+     - 0.523 / 0.277 / 0.143
+     - 2.539 / 2.911 / 3.123
+     - 0.696 / 0.382 / 0.208
+   * - ``scan_in``
+     - 4.757 / 4.447 / 4.255
+     - -1.955 / -1.250 / -0.859
+     - 2.227 / 2.872 / 3.222
+     - 0.576 / 0.324 / 0.174
+     - 2.060 / 2.762 / 3.148
+     - 0.496 / 0.279 / 0.147
+
+With the chip's registers at the block's arrival every timed port meets setup
+and hold at all three corners, on both releases' views. The ideal top had
+more misses than the three on record: setup on ``out_data[10]`` (-0.054 ns)
+and ``mbist_fail`` (-0.037 ns), and hold on ``in_valid``, ``ring_update`` and
+``scan_in`` as well. The test pins and ``scan_out`` have no arcs in the
+functional view.
+
+The read-back differs from the sign-off by more than 0.1 ns for these
+reasons, each separated in sessions of the netlist with the SPEF that are not part of the make targets and were not kept:
+
+* The sign-off counts each budget from the reference register's derated
+  arrival (late for setup, early for hold); the read-back uses the mean
+  without derate, 0.127, 0.079 and 0.052 ns apart at the three corners.
+* The sign-off drives every input with ``sg13g2_buf_4`` and loads every
+  output with 20 fF, and the views leave both to the chip. 22 of the 33 west
+  inputs present more than 0.1 pF (``in_data[21]`` 0.245 pF), so the driver
+  costs up to 0.43 ns of setup and adds about 0.25 ns of hold on ``in_data``.
+* The hand-off SPEF is the router's extraction, not the sign-off's; with the
+  sign-off's SPEF the netlist gives the sign-off's input slacks within 0.005
+  ns, with the hand-off's up to 0.23 ns less on the ``mbist`` and
+  ``out_data`` paths.
+* The sign-off's slack table keeps one path per endpoint and has no row for
+  ``ring_in``; its ``ring_update`` hold reads 1.199 ns where the worst is
+  about 0.86 ns.
+* The recovery arcs of ``rst_n`` and ``ring_rst_n`` in the views include the
+  clock insertion, which the block's ``set_max_delay -ignore_clock_latency``
+  bound leaves out, so the views are 2.50 and 0.89 ns more optimistic than
+  the sign-off (6.534 against 5.645 ns for ``ring_rst_n`` at the slow corner).
+
+Finding: the hold margin of ``in_data`` is thin. At the chip's arrival and
+without a driver it is 0.027, 0.051 and 0.038 ns; timed on the block's own
+constraints with the tree built but without the sign-off's driving cell,
+``in_data[21]`` and ``in_data[30]`` miss hold by 0.101, 0.029 and 0.014 ns.
+The sign-off's +0.227 ns rests on the assumed ``buf_4`` delay into the
+0.245 pF pin (0.225 ns). The integration notes give the chip's side of it
+(Timing budgets).
