@@ -147,14 +147,15 @@ faults in the record's displacement field each fail the patched bench
 (``signoff/pebble_trk_eco.toml``, ``[[fault]]``).
 
 The sign-off replaces mutant 0 only when its proof ends, and in most runs of
-this session it did not: proved in ``eco-w1``, unproved in ``eco-w2``, in the
+release 1.5 it did not: proved in ``eco-w1``, unproved in ``eco-w2``, in the
 CI clone at 14d336b and in both configurations of ``rel15``, where its proof
 logs are empty while every other mutant's proof ends with a verdict. The bar
 of 26 of 30 then reads 25, with no test that could catch an equivalent
 mutant. The mutant bar of both configurations is therefore pending with a
-``tool:`` reason, and ``make check-mutant-trace`` stands in for the proof: it
-runs all twelve bench runs on the RTL and on a copy with the mutation, and
-compares every output port at every falling clock edge.
+``tool:`` reason (below, Mutant 0's proof), and ``make check-mutant-trace``
+stands in for the proof: it runs all twelve bench runs on the RTL and on a
+copy with the mutation, and compares every output port at every falling
+clock edge.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +179,98 @@ compares every output port at every falling clock edge.
 
 This compares the bench's stimulus only, so it is weaker than the proof that
 it stands in for.
+
+Mutant 0's proof
+----------------
+
+The sign-off writes the command line of every prover run beside its log
+(``mutants/proofs/*.log.cmd`` in the run's folder). Each proof runs under a
+processor-time limit that is part of that command line::
+
+   prlimit --cpu=20 --core=0 yosys-abc -c 'read_blif spread0.blif; strash; scleanup; &get; &lcorr; &scl; &put; pdr'
+
+The limit is 20 s in every run on record, at ``patience = 3`` (runs
+``release-1.4a`` and ``release-1.4b``) and at ``patience = 10`` (every run
+since commit d22ad8c). ``patience`` scales the command's wall-clock
+time-outs and never reaches this limit. For mutant 0 the step that decides is
+the property proof on the model named ``spread0``. In every run where the
+mutant was replaced, that log ends with ``Property proved`` after 11.3 to
+15.1 s by the prover's own clock. In every run where it survived, the log is
+empty or stops in the middle of the prover's progress table, and the further
+proofs of mutant 0 end the same way. A process that reaches the limit is
+killed by the kernel and loses the output that it had not yet written, which
+explains the empty logs. Repeating the command with the limit, beside a whole
+sign-off run, gave exit status 137 (killed) and an empty log three times out
+of three. The longer time-outs of commit d22ad8c therefore never reached this
+proof. The passing release run after that commit proved it because that run's
+proof happened to end inside 20 s.
+
+.. list-table:: Runs and the proof of mutant 0
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - ``spread0`` log
+     - Mutant 0
+   * - ``rel14b``, ``release-1.4``, CI clone (release 1.4), ``eco-w1``,
+       ``m22-14``, ``m22-14b``
+     - release 1.4, patched (``eco-w1``)
+     - proved, 11.3 to 15.1 s by the prover's clock
+     - replaced
+   * - ``release-1.4a``, ``release-1.4b``, ``rel15`` (both), two CI clones
+       (release 1.5), ``eco-w2``, ``release-1.5``, ``m22-15``, ``m22-15b``,
+       ``eco-w3``
+     - release 1.4 and patched
+     - empty, or cut off after 3.4 s of progress
+     - survivor, 25 of 30
+
+Runs ``m22-14``, ``m22-14b``, ``m22-15`` and ``m22-15b`` are ``signoff run
+... --only mutants -j 6`` of both configurations, two at a time. The model
+files are removed by the run once the proof is over, so during those runs they
+were kept through hard links. The proof was then repeated on them without
+the limit, with the same prover command, and timed::
+
+   /usr/bin/time -f '%U %S %e' yosys-abc -c 'read_blif spread0.blif; strash; scleanup; &get; &lcorr; &scl; &put; pdr'
+
+Processor time is user plus system time, the quantity that the limit counts.
+"Quiet" runs had nothing else on the machine (load average below 1 after
+the first three); "beside" runs were made once a minute during the whole
+sign-off run ``eco-w3`` (load average 3 to 18).
+
+.. list-table:: Processor time of mutant 0's proof, 15 cores, 2.0 GHz
+   :header-rows: 1
+
+   * - Model
+     - Condition
+     - Repeats
+     - Processor time (s)
+     - Over 20 s
+   * - release 1.4 RTL
+     - quiet
+     - 9
+     - 15.5 to 24.2, median 18.6
+     - 3
+   * - release 1.4 RTL
+     - beside ``eco-w3``
+     - 12
+     - 18.4 to 23.5, median 21.3
+     - 9
+   * - patched RTL (release 1.5)
+     - quiet
+     - 9
+     - 15.0 to 24.5, median 18.2
+     - 3
+   * - patched RTL (release 1.5)
+     - beside ``eco-w3``
+     - 12
+     - 19.0 to 26.4, median 21.6
+     - 11
+
+The proof does the same work each time (the same invariant of 266 clauses on
+the release 1.4 model), yet its processor time varies by more than half from
+one repeat to the next with nothing else running, and the load of a sign-off
+run adds about 3 s to the median. The mutant's fate in a run is thus decided
+by the speed of the machine during one proof, not by the design or by the
+sign-off's settings. No core count keeps the proof inside its limit: one in
+three quiet repeats went over it. The ``tool:`` rows of both configurations
+state this cause; ``make check-mutant-trace`` still stands in.

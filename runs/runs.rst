@@ -658,7 +658,7 @@ buffers.
      - 871,160 (cells, sign-off)
      - signoff_release.rst
    * - rel14b (commit d22ad8c)
-     - r14 from a clean checkout with the sign-off's time-outs at ten times their base, make signoff (the same final DEF as rel14)
+     - r14 from a clean checkout of commit d22ad8c, make signoff (the same final DEF as rel14)
      - sign-off, own checks (11 of 11)
      - +0.513 (sign-off)
      - 0

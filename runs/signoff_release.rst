@@ -523,8 +523,7 @@ byte for byte (SHA-256
      - 3 of 3 items pass: the limits and the held testbench are those of the
        locked folder
    * - ``rel14b``
-     - ``make signoff`` from a clean checkout of commit d22ad8c (``patience``
-       10)
+     - ``make signoff`` from a clean checkout of commit d22ad8c
      - SIGNOFF PASS, 29 checks passing, ``goals`` 7 of 7 and ``record`` 23
        of 23 included; own checks 11 of 11 pass with the figures of ``rel14``;
        exit status 0 after 2,143 s
@@ -556,21 +555,18 @@ loads its operand-row selection (``u_window.select_load``); the extra loads
 fall in passes whose lane results are discarded (Mutants record), no bench
 run catches it, and the command replaces a mutant that a proof shows to
 change no output. In the whole runs without ``--release`` (``r14``,
-``rel14``) that proof ended in about 11 seconds, and the mutant was replaced:
-26 of 30 caught. In both release runs the proof's first step had not ended
-after about three minutes, the command's time for it at ``patience = 3``;
-the second step ended with no verdict, and the mutant stood as a survivor: 25
-of 30. The first release run shared the cores with the extra DRC run; the
-second ran alone and missed the same way, so the load was not the cause. The
-other proofs also ran slower in the release runs (mutant 11's first step 100
-s against 33 s), but why mutant 0's took over sixteen times as long was not
-found: the command's proof scripts were not read. With ``patience = 10``
-(commit d22ad8c) the command gives each step ten times its base time. In
-the ``release-1.4`` run that followed, the first step ended in 8 seconds, as
-in the runs without ``--release``, and the mutant was replaced. So that run
-does not show that the longer time was needed: what held the proof for over
-three minutes in the two earlier release runs is not known, and a release
-verdict on this RTL can turn on it.
+``rel14``) that proof ended, and the mutant was replaced: 26 of 30 caught.
+In both release runs it ended with an empty log, and the mutant stood as a
+survivor: 25 of 30. The first release run shared the cores with the extra
+DRC run; the second ran alone and missed the same way. This record first read
+the miss as the proof running out of its wall-clock time at ``patience = 3``
+and raised ``patience`` to 10 (commit d22ad8c). That reading was wrong. The
+command line beside the proof's log holds a processor-time limit of 20 s,
+which ``patience`` does not change, and the proof needs 15 to 24 s of
+processor time on this machine even with nothing beside it (Mutants record,
+Mutant 0's proof). The ``release-1.4`` run that followed passed because its
+proof happened to end inside the limit, not because of the longer time-outs,
+and ``patience`` is back at 3.
 
 The bar of 26 of 30 is met with no mutant to spare, and in the release runs
 it rests on that one proof. The four other survivors change no port output
@@ -687,10 +683,12 @@ shared the machine with the extra DRC run. In the runs that missed, the
 proof steps' logs for mutant 0 are empty, while every other mutant's proof
 ended with a verdict. The bar of 26 of 30 is met only when that proof ends,
 and none of the other survivors can be caught at the ports (Mutants record),
-so no test was added. A second run alone showed that the load on the machine
-is not the cause: the release 1.5 sign-off of ``rel15`` ran with nothing else
-beside it and missed the same way (the proof's logs empty within a second of
-its start). Over this session the proof ended in one run of five.
+so no test was added. The ``rel15`` release run, with nothing else beside it,
+missed the same way. This record first took that as a sign that the load was
+not the cause. The measurements since show that the proof runs under a
+processor-time limit of 20 s and needs 15 to 24 s of it with nothing else on
+the machine, and more beside a loaded one, so it misses in about a third of
+quiet runs and in most loaded ones (Mutants record, Mutant 0's proof).
 
 Because no change of the design or the tests can mend it, the mutant bar of
 both configurations is listed in ``signoff/pending`` with a ``tool:`` reason

@@ -1,8 +1,10 @@
 include = "signoff/pebble_trk.limits.toml"
 design = "design.json"
-# Time-outs of every tool, ten times their base: a mutant's proof that it changes no output
-# needs more than three minutes in a release run (runs/signoff_release.rst, Release 1.4).
-patience = 10
+# Time-outs of every tool at three times their base, for a design of this size: drc, lvs and
+# routing each run for about half an hour in a whole run, and the release runs of releases 1.0
+# to 1.3 passed at this setting. Mutant 0's proof is held by a processor-time limit that this
+# setting does not change (runs/mutants.rst, Mutant 0's proof).
+patience = 3
 
 [vars]
 flow = "build/flow"

@@ -3,6 +3,7 @@
 include = "signoff/pebble_trk.limits.toml"
 name = "pebble_trk"
 design = "design.json"
+# the extra rules' parts run for up to an hour each, some on one thread
 patience = 10
 
 [vars]

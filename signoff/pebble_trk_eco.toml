@@ -1,8 +1,8 @@
 include = "signoff/pebble_trk_eco.limits.toml"
 # the patched copy of release 1.4's RTL, testbench and cases (make eco-source)
 design = "build/eco/design.json"
-# Time-outs of every tool, ten times their base, as for release 1.4.
-patience = 10
+# time-outs as for release 1.4
+patience = 3
 
 [vars]
 flow = "build/flow"

@@ -4,6 +4,7 @@
 include = "signoff/pebble_trk_eco.limits.toml"
 name = "pebble_trk_eco"
 design = "build/eco/design.json"
+# the extra rules' parts run for up to an hour each, some on one thread
 patience = 10
 
 [vars]
