@@ -194,7 +194,7 @@ The limit is 20 s in every run on record, at ``patience = 3`` (runs
 since commit d22ad8c). ``patience`` scales the command's wall-clock
 time-outs and never reaches this limit. For mutant 0 the step that decides is
 the property proof on the model named ``spread0``. In every run where the
-mutant was replaced, that log ends with ``Property proved`` after 11.3 to
+mutant was replaced, that log ends with ``Property proved`` after 9.5 to
 15.1 s by the prover's own clock. In every run where it survived, the log is
 empty or stops in the middle of the prover's progress table, and the further
 proofs of mutant 0 end the same way. A process that reaches the limit is
@@ -213,13 +213,13 @@ proof happened to end inside 20 s.
      - ``spread0`` log
      - Mutant 0
    * - ``rel14b``, ``release-1.4``, CI clone (release 1.4), ``eco-w1``,
-       ``m22-14``, ``m22-14b``
-     - release 1.4, patched (``eco-w1``)
-     - proved, 11.3 to 15.1 s by the prover's clock
+       ``m22-14``, ``m22-14b``, ``release-1.5b``
+     - release 1.4, patched (``eco-w1``, ``release-1.5b``)
+     - proved, 9.5 to 15.1 s by the prover's clock
      - replaced
    * - ``release-1.4a``, ``release-1.4b``, ``rel15`` (both), two CI clones
        (release 1.5), ``eco-w2``, ``release-1.5``, ``m22-15``, ``m22-15b``,
-       ``eco-w3``
+       ``eco-w3``, ``release-1.4c``
      - release 1.4 and patched
      - empty, or cut off after 3.4 s of progress
      - survivor, 25 of 30
@@ -273,4 +273,8 @@ run adds about 3 s to the median. The mutant's fate in a run is thus decided
 by the speed of the machine during one proof, not by the design or by the
 sign-off's settings. No core count keeps the proof inside its limit: one in
 three quiet repeats went over it. The ``tool:`` rows of both configurations
-state this cause; ``make check-mutant-trace`` still stands in.
+state this cause; ``make check-mutant-trace`` still stands in. The release
+runs made after these measurements, one configuration at a time with nothing
+else on the machine and at ``-j 8``, are in ``runs/signoff_release.rst``
+(Release 1.5): the proof was stopped in ``release-1.4c`` and ended in 9.5 s
+in ``release-1.5b``.

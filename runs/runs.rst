@@ -717,3 +717,43 @@ buffers.
      - 0
      - 871,384 (cells, sign-off)
      - signoff_release.rst
+   * - m22-14, m22-14b, m22-15, m22-15b
+     - release 1.4 and patched RTL, ``--only mutants -j 6``, two at a time
+     - mutant checks; mutant 0's proof models kept for timing; proved in both runs of release 1.4's RTL, stopped in both of the patched RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants.rst
+   * - eco-w3 (commit 3db28bd)
+     - ECO layout, the bench with a displacement of 64
+     - sign-off: 31 checks pass, ``mutants`` open (``tool:``); timed repeats of mutant 0's proof beside it
+     - +0.513 (sign-off)
+     - 0
+     - +0.092 (sign-off, fast)
+     - 0 at the end
+     - 0
+     - 871,384 (cells, sign-off)
+     - signoff_release.rst, mutants.rst
+   * - release-1.4c (commit db150d0)
+     - release 1.4 layout, ``--release -j 8``, alone
+     - sign-off with the release bars: fails on ``mutants`` alone (mutant 0's proof stopped at its processor limit)
+     - +0.513 (sign-off)
+     - 0
+     - +0.092 (sign-off, fast)
+     - 0 at the end
+     - 0
+     - 871,160 (cells, sign-off)
+     - signoff_release.rst
+   * - release-1.5b (commit db150d0)
+     - ECO layout, ``--release -j 8``, alone, after release-1.4c
+     - SIGNOFF PASS, 32 checks with the release bars (mutant 0 proved in 9.5 s, 26 of 30); signs release 1.5 off
+     - +0.513 (sign-off)
+     - 0
+     - +0.092 (sign-off, fast)
+     - 0 at the end
+     - 0
+     - 871,384 (cells, sign-off)
+     - signoff_release.rst

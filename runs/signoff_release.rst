@@ -671,6 +671,32 @@ configuration by the same ``make signoff``.
        7 of 7 and ``record`` 23 of 23 included); ``mutants`` 25 of 30, open
        under its ``tool:`` row, which a release run does not allow; exit
        status 1 after 1,898 s
+   * - ``eco-w3``
+     - ``signoff run signoff/pebble_trk_eco.toml`` in the working tree at
+       3db28bd (``edges`` with the displacement of 64), with the timed
+       repeats of mutant 0's proof beside it
+     - SIGNOFF OPEN, 31 checks passing (``bench`` 16 of 16, ``faults`` 3 of
+       3, ``frozen``, ``goals`` 7 of 7, ``record`` 23 of 23 included);
+       ``mutants`` 25 of 30, open under its ``tool:`` row: the proof of
+       mutant 0 was stopped at its processor limit; exit status 0 after
+       2,024 s
+   * - ``release-1.4c``
+     - ``signoff run signoff/pebble_trk.toml --release -j 8`` in the working
+       tree at db150d0 on release 1.4's layout (final DEF equal to the
+       released one), with nothing else on the machine
+     - SIGNOFF FAIL, 29 checks passing (``goals`` 7 of 7, ``record`` 23 of
+       23); ``mutants`` 25 of 30: mutant 0's proof was stopped at its
+       processor limit after 3.4 s of progress in its log; exit status 1
+       after 1,796 s
+   * - ``release-1.5b``
+     - ``signoff run signoff/pebble_trk_eco.toml --release -j 8`` in the
+       working tree at db150d0 on the ECO layout (final DEF equal to that of
+       ``rel15``, SHA-256 ``648dd7c3...``), right after ``release-1.4c``,
+       with nothing else on the machine
+     - SIGNOFF PASS, 32 checks passing (``frozen``, ``faults`` 3 of 3,
+       ``goals`` 7 of 7, ``record`` 23 of 23, ``mutants`` 26 of 30 and 19 of
+       20 included): mutant 0's proof ended in 9.5 s and the mutant was
+       replaced; exit status 0 after 1,595 s
 
 Mutant 0 again
 ~~~~~~~~~~~~~~
@@ -696,3 +722,32 @@ both configurations is listed in ``signoff/pending`` with a ``tool:`` reason
 (Mutants record, Release 1.5). With the rows in place a run in which the
 proof fails ends SIGNOFF OPEN, and a ``--release`` run fails, since nothing
 may be open there.
+
+Release runs after the proof's cause was measured
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 0's proof runs under a processor-time limit of 20 s and needs 15 to 24
+s of processor time with nothing else on the machine (Mutants record,
+Mutant 0's proof), so it ends inside its limit in about two quiet runs of
+three, and no core count makes that certain. The two release runs were
+therefore made one after the other with nothing else on the machine, at
+``-j 8``, which keeps the sign-off's own jobs beside the proof to about half
+of the cores (load average about 8 during the proof of ``release-1.4c``) and still ends a
+run within half an hour. Every such run is in the table above, with its
+proof's outcome: the proof was stopped in ``release-1.4c`` and ended in
+``release-1.5b``.
+
+``release-1.5b`` signs release 1.5 off: ``SIGNOFF PASS`` with the release bars
+on the ECO layout, every check passing and nothing open. Its last lines::
+
+   PASS  mutants      2 of 2 items passed, 1325 s
+           note: nothing fails under the pending row pebble_trk_eco:mutants:all in signoff 1.6d: remove the row if its fault is mended
+   PASS  faults       3 of 3 items passed, 58 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS pebble_trk_eco: 32 passed; not applicable: rebuilt, levels
+
+The ``tool:`` row stays, because the next run may miss the same proof for the
+same cause. Release 1.4 keeps its own release run (``release-1.4``, above);
+``release-1.4c`` repeats it with the same result on every check but the
+mutant bar.
+
