@@ -4,7 +4,6 @@ endif
 include tools/equiv.mk
 
 SIGNOFF_CONFIG := signoff/pebble_trk.toml
-ECO_SIGNOFF_CONFIG := signoff/pebble_trk_eco.toml
 CHECK_BUILD := $(FLOW_BUILD)/checks
 MODE_SDCS := constraints/pebble_trk_func.sdc constraints/pebble_trk_shift.sdc constraints/pebble_trk_mbist.sdc $(FLOW_SDC)
 CHECK_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -30,10 +29,9 @@ endef
 
 .PHONY: ci signoff-bench place-check place-check-bad signoff-early
 
-# release 1.4's testbench with coverage and mutants, then release 1.5's patched copy
-signoff-bench: eco-source
+# the testbench with coverage and mutants
+signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench
 
 place-check: $(DEFS)/3_5_place_dp.def
 	$(call check_placement,$<,$(MODE_SDCS),$(CHECK_BUILD))

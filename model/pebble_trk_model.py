@@ -174,13 +174,15 @@ class Counts:
 
 
 class Record:
-    def __init__(self, slot, row, col, age, conf, frame, sad, edge, last_read, start, passes, trailer):
+    def __init__(self, slot, row, col, age, conf, frame, displacement, sad, edge, last_read, start, passes,
+                 trailer):
         self.slot = slot
         self.row = row
         self.col = col
         self.age = age
         self.conf = conf
         self.frame = frame
+        self.displacement = displacement
         self.sad = sad
         self.edge = edge
         self.last_read = last_read
@@ -190,11 +192,13 @@ class Record:
 
     def word(self):
         return (self.slot << 58 | self.row << 52 | self.col << 44 | self.age << 36
-                | self.conf << 32 | (self.frame & 0xFF) << 24 | self.sad)
+                | self.conf << 32 | (self.frame & 0xFF) << 24 | (self.displacement & 0xFF) << 14
+                | self.sad)
 
     def __repr__(self):
-        return ("Record(slot=%d row=%d col=%d age=%d conf=%d frame=%d sad=%d edge=%d)"
-                % (self.slot, self.row, self.col, self.age, self.conf, self.frame, self.sad, self.edge))
+        return ("Record(slot=%d row=%d col=%d age=%d conf=%d frame=%d displacement=%d sad=%d edge=%d)"
+                % (self.slot, self.row, self.col, self.age, self.conf, self.frame, self.displacement, self.sad,
+                   self.edge))
 
 
 class Entry:
@@ -436,7 +440,7 @@ class Core:
                 self.templates[slot] = block(band, row, col)
                 live_next.add(slot)
                 self.records.append(Record(
-                    slot, row, col, age, conf, number, value,
+                    slot, row, col, age, conf, number, effective, value,
                     edge=start + 8 * (last_pass + 1) + RECORD_AFTER_PASS,
                     last_read=start + 8 * last_pass + 7 - LATE_READ_LEAD,
                     start=start, passes=last_pass + 1, trailer=t_trailer))

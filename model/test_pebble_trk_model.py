@@ -213,6 +213,27 @@ class LifeCycle(unittest.TestCase):
         self.assertEqual([r for r in driver.core.records if r.frame == 1], [])
         self.assertEqual(driver.core.counts.malformed, 1)
 
+    def test_record_displacement(self):
+        band = textured_band()
+        moved = [0] * (2 * m.BAND_COLS) + band[:-2 * m.BAND_COLS]
+        driver = Driver()
+        driver.idle(256)
+        driver.frame(0, band, [(30, 30)])
+        driver.idle(60)
+        driver.word(0xA5000004)
+        driver.idle(256)
+        self.assertEqual(driver.core.pending_displacement, 4)
+        driver.frame(-2, moved)
+        record = driver.core.records[-1]
+        self.assertEqual((record.row, record.col, record.sad, record.displacement), (32, 30, 0, 2))
+        driver.idle(m.ready_cycles(1, 0) + 1)
+        driver.frame(-1, band)
+        record = driver.core.records[-1]
+        self.assertEqual((record.row, record.sad, record.displacement), (30, 0, -1))
+        self.assertEqual((record.word() >> 14) & 0xFF, 0xFF)
+        self.assertEqual((record.word() >> 22) & 0x3, 0)
+        self.assertEqual(record.word() & 0x3FFF, 0)
+
     def test_full_table_drops(self):
         band = textured_band()
         driver = Driver()

@@ -158,6 +158,7 @@ module pebble_trk
   logic [8:0] cur_row_valid;
   logic [4:0] cur_col_valid;
   logic [2:0] cur_last_pass;
+  logic signed [7:0] frame_disp;
   logic next_valid;
   logic next_none;
   logic [1:0] next_seq;
@@ -201,6 +202,7 @@ module pebble_trk
     .cur_row_valid(cur_row_valid),
     .cur_col_valid(cur_col_valid),
     .cur_last_pass(cur_last_pass),
+    .frame_disp(frame_disp),
     .next_valid(next_valid),
     .next_none(next_none),
     .next_seq(next_seq),
@@ -499,6 +501,7 @@ module pebble_trk
     .rec_age(rec_age),
     .rec_conf(rec_conf),
     .rec_frame(track_frame),
+    .rec_disp(frame_disp),
     .rec_sad(rec_sad),
     .out_valid(out_valid),
     .out_data(out_data)

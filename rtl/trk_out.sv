@@ -8,6 +8,7 @@ module trk_out (
   input  logic [7:0] rec_age,
   input  logic [3:0] rec_conf,
   input  logic [7:0] rec_frame,
+  input  logic [7:0] rec_disp,
   input  logic [13:0] rec_sad,
   output logic out_valid,
   output logic [63:0] out_data
@@ -15,7 +16,7 @@ module trk_out (
 
   logic [63:0] record;
 
-  assign record = {rec_slot, rec_row, rec_col, rec_age, rec_conf, rec_frame, 10'd0, rec_sad};
+  assign record = {rec_slot, rec_row, rec_col, rec_age, rec_conf, rec_frame, 2'd0, rec_disp, rec_sad};
 
   // record registers at the east edge
   always_ff @(posedge clk or negedge rst_n) begin

@@ -36,6 +36,7 @@ module trk_predict
   output logic [8:0] cur_row_valid,
   output logic [4:0] cur_col_valid,
   output logic [2:0] cur_last_pass,
+  output logic signed [7:0] frame_disp,
 
   output logic next_valid,
   output logic next_none,
@@ -73,6 +74,7 @@ module trk_predict
   logic signed [7:0] displacement;
 
   assign frame_start = frame_state == FRAME_IDLE && track_go;
+  assign frame_disp = displacement;
   assign busy = frame_state != FRAME_IDLE;
   assign boundary = frame_state != FRAME_IDLE && 7'(phase) == 7'(P - 1);
   assign template_load = next_valid || predict_state != LOOK;

@@ -17,12 +17,12 @@ gds = "$flow/final/pebble_trk.gds"
 [decks]
 extra_rules = false
 
-# Release 1.4: no more power than release 1.3 over the full-load tracking window, setup
-# slack of at least 5% of the period at the slow corner, and hold no thinner than release
-# 1.3's at the fast corner.
+# Release 2.0: at most 1% more power than release 1.4 over the full-load tracking window,
+# setup slack of at least 5% of the period at the slow corner, and hold slack no thinner
+# than release 1.3's at the fast corner.
 [[goal]]
 figure = "power_mw"
-max = 51.42
+max = 47.72
 
 [[goal]]
 figure = "setup_slack_ns"
@@ -31,6 +31,20 @@ min = 0.365
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.063
+
+# The testbench must see a record displacement field that stays zero, one that does not hold
+# between records, and one that is five bits wide.
+[[fault]]
+patch = "tests/faults/record_field_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/record_field_unheld.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/record_field_narrow.patch"
+fails = "bench"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -169,7 +169,7 @@ module pebble_trk_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("test=%s", test));
-    folder = {"tests/cases/", test, "/"};
+    folder = {"build/eco/tests/cases/", test, "/"};
     if (test != "") begin
       $readmemh({folder, "core.hex"}, core_mem);
       $readmemh({folder, "ring.hex"}, ring_mem);
@@ -353,8 +353,10 @@ module pebble_trk_tb;
   // records, sampled a quarter period after each edge
   initial begin : record_monitor
     logic [191:0] expected;
+    logic [63:0] held_data;
     int expected_edge;
     int measured;
+    held_data = '0;
     wait (started);
     forever begin
       @(posedge clk);
@@ -367,6 +369,12 @@ module pebble_trk_tb;
         fail($sformatf("scan_out is %h in function", scan_out));
       if (!rst_n && out_valid !== 1'b0)
         fail("out_valid high while rst_n is low");
+      // between records out_data holds the last one, and zero from a core reset to the first
+      if (!rst_n)
+        held_data = '0;
+      if ((!rst_n || core_acting) && out_valid !== 1'b1 && out_data !== held_data)
+        fail($sformatf("out_data is %h with out_valid low at edge %0d, expected the held %h", out_data, edge_count,
+                       held_data));
       // both low in function, and held from the end of the march to the next core reset
       if (!rst_n) begin
         mbist_done_edge = -1;
@@ -384,8 +392,9 @@ module pebble_trk_tb;
         if (expected[191])
           fail($sformatf("unexpected record %h", out_data));
         else if (out_data !== expected[63:0] || edge_count != expected_edge)
-          fail($sformatf("record %0d is %h at edge %0d, expected %h at edge %0d", record_index, out_data,
-                         edge_count, expected[63:0], expected_edge));
+          fail($sformatf("record %0d is %h at edge %0d, expected %h at edge %0d (displacement field %0d, expected %0d)",
+                         record_index, out_data, edge_count, expected[63:0], expected_edge,
+                         $signed(out_data[21:14]), $signed(expected[21:14])));
         if (!expected[191]) begin
           measured = edge_count - int'(expected[127:96]);
           if (measured > latency_max)
@@ -403,6 +412,7 @@ module pebble_trk_tb;
           end
           record_index++;
         end
+        held_data = out_data;
       end else if (!expected[191] && edge_count > expected_edge) begin
         fail($sformatf("record %0d (%h) missing at edge %0d", record_index, expected[63:0], expected_edge));
         record_index++;

@@ -201,6 +201,7 @@ def edges(seed):
             tie_records = [(r.row, r.col) for r in sc.model.records[before:]]
     expect((28, 117) in tie_records and (27, 172) in tie_records, "edges: flat-window ties %s" % tie_records)
     edges_table(sc, shift)
+    edges_displacement(sc, shift)
     stats = sc.model.stats
     for name in ("retired_no_valid_offset", "short_search", "dropped_edge", "missed", "dropped_covered"):
         expect(stats.get(name), "edges: no case of " + name)
@@ -208,6 +209,50 @@ def edges(seed):
     sc.read_status()
     ring_done(sc, 20)
     return sc
+
+
+def edges_displacement(sc, shift):
+    """Large displacements, one of them reached through a pending sum, so that each bit of the
+    records' displacement field takes a value apart from its neighbours."""
+    steps = [(48, 0), (-24, 0), (24, 0), (-10, -30)]
+    for k, (displacement, pending) in enumerate(steps):
+        if pending:
+            belt_scene(sc, shift, 14, 490 + k)
+            sc.frame(pending, words=2000, gap_after=model.IDLE_CYCLES)
+        shift += displacement + pending
+        belt_scene(sc, shift, 14, 480 + k)
+        before = len(sc.model.records)
+        info = sc.frame(displacement)
+        fields = {r.displacement for r in sc.model.records[before:]}
+        expect(info["tracked"] and fields == {displacement + pending},
+               "edges: displacement %d gave records with %s" % (displacement + pending, fields))
+
+    # the only record that sets bit 6 of the field without bit 7 is d = 64 from a track at table row -4,
+    # so a track taken at row 0 misses once at row -4 and is then found at row 56
+    column = 124
+    belt_scene(sc, shift, 14, 484)
+    sc.label(0, column, 12, 14)
+    sc.frame(0, [(0, column)])
+    table = sc.model.tables[sc.model.parity]
+    slots = [s for s in sc.model.live if (table[s].row, table[s].col, table[s].age) == (0, column, 0)]
+    expect(len(slots) == 1, "edges: no track taken at row 0")
+    slot = slots[0]
+
+    shift -= 4
+    belt_scene(sc, shift, 14, 485)
+    sc.frame(-4)
+    entry = sc.model.tables[sc.model.parity][slot]
+    expect(slot in sc.model.live and (entry.row, entry.col, entry.conf) == (-4, column, 3),
+           "edges: slot %d not held at table row -4" % slot)
+
+    shift += 64
+    belt_scene(sc, shift, 14, 486)
+    sc.label(56, column, 12, 14)
+    before = len(sc.model.records)
+    info = sc.frame(64)
+    records = [(r.slot, r.row, r.col, r.sad, (r.word() >> 14) & 0xFF) for r in sc.model.records[before:]]
+    expect(info["tracked"] and records == [(slot, 56, column, 0, 0x40)] and sc.model.live == {slot},
+           "edges: displacement 64 from table row -4 gave %s" % records)
 
 
 # matches one row and column from a candidate on either side, with many bits set in the rows and
@@ -623,7 +668,7 @@ def resets(seed, core_offsets=tuple(range(13)) + tuple(range(14, 64, 7)), ring_o
         sc.ring_reset(3)
         sc.ring_shift(S_B.pack() << 2 | 0b11, bits=66, ignored=2)
         ring_done(sc)
-        check_frame(sc, 0, 850 + j % 20, cands=())
+        check_frame(sc, j + 1, 850 + j % 20, cands=(), displacement=1)
         sc.ring_at_edge(sc.now())
         sc.ring_shift(S_A.pack())
         sc.read_status()
@@ -689,13 +734,15 @@ def resets(seed, core_offsets=tuple(range(13)) + tuple(range(14, 64, 7)), ring_o
         sc.ring_shift(S_A.pack() << 2 | 0b10, bits=66, ignored=2, check=True)
         sc.frame(0, PAIRS[:2])
         ring_done(sc, 20)
-        check_frame(sc, 0, 905 + k, cands=())
+        check_frame(sc, 1, 905 + k, cands=(), displacement=1)
         sc.ring_at_edge(sc.now() + 20)
         sc.read_status()
         ring_done(sc)
         sc.ring_at_edge(sc.now())
         sc.write_settings(S_A)
         ring_done(sc, 20)
+    moved = [r for r in sc.model.records if r.displacement == 1]
+    expect(len(moved) >= 40, "resets: %d records carry a displacement" % len(moved))
     return sc
 
 

@@ -1,29 +1,0 @@
-# The kit's extra DRC rules and density rules on the routed release 1.5 layout, for a run of
-# the drc check alone:
-# signoff run signoff/pebble_trk_eco_drc_extra.toml --only drc --out build/drc_extra_eco
-include = "signoff/pebble_trk_eco.limits.toml"
-name = "pebble_trk_eco"
-design = "build/eco/design.json"
-# the extra rules' parts run for up to an hour each, some on one thread
-patience = 10
-
-[vars]
-flow = "build/flow"
-eco = "build/eco"
-
-[files]
-synth = "$eco/synth/pebble_trk.v"
-def = "$flow/def/record/6_final.def"
-gds = "$flow/final/record/pebble_trk.gds"
-
-[decks]
-extra_rules = true
-density = true
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
