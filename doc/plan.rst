@@ -793,6 +793,206 @@ column reaches the height of a 2:1 core. Had the cell area pushed the aspect
 outside 1.85 to 2.15, the banks would have been restacked as two columns of
 two pairs.
 
+Spare cells
+-----------
+
+From release 2.0 on, the layout holds clusters of unused cells, so that a later
+fix can be made in the metal layers alone. The fixes that the block is likely
+to take lie in its control logic: a record field, a flag or counter of the
+predictor, a condition of the duplicate set or the best-match control, a step
+of the table control, the ring or the BIST march, or a gate enable of the
+clock control. The lanes are regular and each is a copy of the others, so a
+fix there is least likely, and the control units (``u_predict``, ``u_dedup``,
+``u_match``, ``u_out``, ``u_table``, ``u_ring``, ``u_clkctl`` and ``u_mbist``)
+get more clusters than their area alone would give. Two fixes set the mix and
+the spread:
+
+* Release 1.5's fix (Release 1.5 run record) carried eight bits from the
+  predictor's displacement register to the record register at the east edge,
+  about 1.2 mm, through 16 ``sg13g2_buf_4``: one beside each source flop and
+  one halfway. Its new paths kept 5.36 ns of setup slack with 600 um of wire
+  between buffers.
+* A fix that adds a state bit to the record unit or the predictor needs one
+  flop of the scan chains' kind and a few gates beside it.
+
+Every cluster holds the same mix, one cell of each kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Area (um2)
+     - Use
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 7.26 each
+     - any two-input function with the inverters
+   * - ``and2``, ``or2``
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 9.07 each
+     - qualifying a signal without an inversion
+   * - ``aoi21``, ``oai21``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 9.07 each
+     - a condition with a set or a clear term
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 18.14
+     - a select or a hold path
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 14.52
+     - a compare or a polarity change
+   * - ``inv1``, ``inv4``
+     - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 5.44, 10.89
+     - inversion, or a buffer as a pair
+   * - ``buf2``, ``buf4``
+     - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 9.07, 14.52
+     - local buffering, and long wires as in release 1.5
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 63.50
+     - a new state bit, of the kind that the scan chains use
+   * - ``tie``
+     - ``sg13g2_tielo``
+     - 7.26
+     - holds every input of the cluster low
+
+A cluster takes 51.36 um of row and 194.14 um2. The instances are named
+``spare_<cluster>_<kind>`` (for example ``spare_c12_nand2``), and the tie net
+``spare_<cluster>_low``.
+
+The clusters take about 1% of the standard-cell area. Release 1.4's final
+layout holds 871,001 um2 of standard cells, repair and clock buffers included
+and fillers, decoupling cells and antenna diodes left out, so 1% is
+8,710 um2, or 44.9 clusters. The block has 45 clusters, 630 cells and
+8,736 um2 (1.00%). They raise the utilization by 0.24 points, within the
+tolerance of the 52% that Floorplan sets.
+
+The clusters are placed after global placement and the scan stitch:
+
+* A base grid divides the core into 7 columns and 5 rows of tiles, 382.8 um
+  by 272.2 um. A tile whose rows, cut around the macros and their keep-outs,
+  cover at least a quarter of it gets one cluster at the centroid of those
+  rows. Over the bank column a tile of the first, second, fourth or fifth row
+  holds 78 to 90 um of one channel's rows, about 30% of the tile, so its
+  cluster lies in that channel. The two tiles of the middle row there hold
+  only slivers of two channels (8%) and get none, so 33 of the 35 tiles
+  qualify and each channel has two clusters.
+* The other 12 clusters go over the control units. Each goes to the cell of
+  its unit that lies farthest, along the routing axes, from every cluster
+  placed before it, so every extra cluster lowers its unit's largest
+  distance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Extra clusters
+     - Reason
+   * - ``u_predict``
+     - 2
+     - buffers beside the predictor's registers, as release 1.5's fix needed,
+       and a new state bit
+   * - ``u_out``
+     - 2
+     - the far end of such a path, and a new record bit at the east edge
+   * - ``u_dedup``
+     - 2
+     - the largest control unit (4,359 cells in release 1.4's layout), spread
+       from the array to the south edge
+   * - ``u_clkctl``
+     - 2
+     - the spine's always-on logic, and the gates' enable flops across the
+       core
+   * - ``u_match``, ``u_table``, ``u_ring``, ``u_mbist``
+     - 1 each
+     - smaller, or already beside grid clusters
+
+The flow finds the extra clusters' centres from the units' cells after global
+placement, so the plan follows the placement without typed coordinates. The
+settings (mix, grid, unit counts and total) are in the flow's configuration.
+Each cell of a cluster then takes the free legal site nearest the centre, the
+widest first, in rows within 20 rows of it. No spare goes into a macro
+keep-out or a placement blockage. A cluster keeps out of the placement
+regions (the lanes and the delay registers) unless its centre lies inside
+one, as it does for the three grid clusters over the lanes' row, whose cells
+leave the region about 60% free. The spares are then fixed in place.
+
+The spread is held to the distance along the routing axes from a logic cell
+to the nearest spare of each kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Distance to a spare of each kind
+   * - every logic cell
+     - at most 400 um
+   * - cells of the control units
+     - at most 200 um for 95% of them
+
+A tile's centre lies within half a tile's width and height of every point of
+a whole tile, 191 um plus 136 um. A tile that the macros cut moves its
+centroid away from the narrow strips beside them, where repair buffers can
+still land, so the bound is 400 um. A spare at that distance adds at most
+800 um of wire to a path, less than release 1.5's path of 1.2 mm, which kept
+5.36 ns of setup slack. The grid alone leaves 95% of the control units' cells
+within about 270 um, as for the rest of the logic, and the extra clusters
+bring that under 200 um. The control units' largest distance is not held
+below the block's, because their cells also lie across the die: a unit's
+clock gates sit with their loads, and timing repair moves cells after the
+plan is made.
+
+The clock tree builder reacts to where the clusters sit. A grid of 7 by 4
+tiles with 17 extra clusters (run rel20a) made the tree of ``clk`` 1,885
+buffers, against 1,232 for the same netlist without spares (run rel20n), and
+failed the project's clock-tree check. The grid of 7 by 5 gave 1,181 (run
+rel20), and one of 8 by 5 with 7 extra clusters 1,220 (run rel20b). The cause
+was not found, so the tree's buffer count is checked again whenever the plan
+changes.
+
+On release 2.0's layout (run rel20) the largest distance is 365.5 um after
+placement and 325.7 um on the final layout, and 95% of the control units'
+cells lie within 164.4 um. No spare moved between global placement and the
+final layout. Three clusters lie within 310 um of the predictor's
+displacement register and three within 180 um of the record bits that
+release 1.5 fed, so a fix like release 1.5's finds its 16 buffers near both
+ends, at three a cluster with an inverter pair counted as one.
+
+Every input of a spare, the flop's clock, data, scan data, scan enable and
+reset included, is tied to its cluster's tie-low cell. The tie cell's
+diffusion drives every tie net, so no tie net can break an antenna rule, and
+every output is left open. The flop is held in reset with its clock low, so
+it never changes state. Its scan enable is low and it is on no chain or clock
+net, so the scan stitch and the tree builder never see it, and it counts
+neither as a scan flop nor in the share of gated flops. No spare switches,
+so the clusters add leakage only, about 2.7 nW a cluster and 0.12 uW in all
+at the typical corner (the cells' Liberty averages).
+
+The gates, the tie cells and the tie nets are dont_touch, so that timing and
+design repair neither resize, remove nor buffer them. The flop is not, since
+the tree builder stops on a dont_touch flop. Fixed placement keeps every
+spare where it was put through resizing, detailed placement, the clock tree,
+repair and filling. The tie nets have 28 loads each, above the Liberty
+fanout limit of 8, which applies to switching nets and not to a tie cell's
+constant output.
+
+A fix uses a spare as follows. The spare and its tie net lose dont_touch, the
+inputs that the fix needs are disconnected from the tie net and connected to
+the fix's nets, and the output is connected to its load. Unused inputs of a
+used cell stay tied. A used flop also takes its register's clock net and the
+core reset, and stays off the scan chains, so the fix lists it as an unscanned
+flop. The changed nets are then routed incrementally, with every cell in
+place, so that only the metal and via masks change.
+
+The project's floorplan check holds the placed and final layouts to this plan:
+45 clusters of this mix, every spare fixed, every input on its cluster's tie
+net, every output open, no spare flop on a chain, and the two distances above.
+
 Power grid
 ----------
 

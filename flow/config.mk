@@ -61,10 +61,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # made while the cells were still heaped (overflow 0.3: 10% more area in buffers and 77% more
 # wire in one step); the resize stage buffers the final placement instead.
 export GPL_KEEP_OVERFLOW = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)post_global_place.tcl
 export SCAN_CHAINS = 8
 export SCAN_RING_CHAIN = 7
 export SCAN_SYNC_PATTERN = *sync*
+
+# Spare cells for metal-only fixes, placed after the scan stitch (Spare cells, in the
+# specification): one mix a cluster, a base grid of tiles over the core, and extra clusters
+# over the control units.
+export SPARE_MIX = nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 and2 sg13g2_and2_1 or2 sg13g2_or2_1 \
+  aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 \
+  inv1 sg13g2_inv_1 inv4 sg13g2_inv_4 buf2 sg13g2_buf_2 buf4 sg13g2_buf_4 flop sg13g2_sdfrbpq_1
+export SPARE_TIE = sg13g2_tielo
+export SPARE_GRID = 7 5
+export SPARE_TILE_MIN = 0.25
+export SPARE_UNITS = u_predict 2 u_out 2 u_dedup 2 u_match 1 u_table 1 u_clkctl 2 u_ring 1 u_mbist 1
+export SPARE_CLUSTERS = 45
 
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)report_place.tcl
 export PLACE_REPORTS = $(PEBBLE_BUILD)/reports/place

@@ -25,7 +25,8 @@ LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.l
 
 FLOOR_SCRIPTS := flow/config.mk flow/pins.tcl flow/pins_frozen.tcl flow/post_floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
   flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/tracks.tcl flow/fastroute.tcl flow/regions.tcl
-PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/place_gates.tcl flow/report_place.tcl
+PLACE_SCRIPTS := flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_gates.tcl \
+  flow/report_place.tcl
 CTS_SCRIPTS := flow/config.mk flow/pre_cts.tcl flow/place_gates.tcl flow/post_cts.tcl flow/report_timing.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/post_grt.tcl flow/report_timing.tcl
 FINAL_SCRIPTS := flow/config.mk flow/metal_fill.json
@@ -70,7 +71,7 @@ define write_defs
 endef
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-picture \
-  flow-check flow-check-bad flow-clean FORCE
+  flow-check flow-check-bad flow-check-spares-bad flow-clean FORCE
 
 flow-synth: $(NETLIST)
 flow-floorplan: $(DEFS)/2_4_floorplan_pdn.def
@@ -213,9 +214,14 @@ $(FLOW_BUILD)/pebble_trk_placed.png: $(DEFS)/3_5_place_dp.def flow/picture.tcl
 # neighbours on a scan chain, against twice the spacing that the specification derives (Scan)
 SCAN_HOP_LIMIT := 60
 
+# the faults that tests/cases/spares_bad holds, as the check names them
+SPARE_FAULTS := "spare clusters:" "spare cells:" "spare clusters hold" "spare cells fixed" "every spare input" \
+  "spare outputs open" "tie-low nets" "no spare flop" "spare reach: every logic cell" "spare reach: 95% of"
+
 flow-check: $(DEFS)/3_5_place_dp.def
 	python3 scripts/check_floorplan.py --def $< --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --settings flow/config.mk --outline $(FLOW_BUILD)/outline.mk
+	  $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --settings flow/config.mk --outline $(FLOW_BUILD)/outline.mk \
+	  --spares-from $(DEFS)/3_3_place_gp.def
 	python3 scripts/scan_hops.py $< --mean-limit $(SCAN_HOP_LIMIT)
 
 flow-check-bad:
@@ -223,6 +229,18 @@ flow-check-bad:
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
 	  --settings tests/cases/floorplan_bad/config.mk --outline tests/cases/floorplan_bad/outline.mk
 	! python3 scripts/scan_hops.py tests/cases/scan_hops_bad/layout.def --chains 1 --mean-limit $(SCAN_HOP_LIMIT)
+	$(MAKE) --no-print-directory flow-check-spares-bad
+
+flow-check-spares-bad:
+	mkdir -p $(FLOW_BUILD)/bad
+	! python3 scripts/check_floorplan.py --def tests/cases/spares_bad/placed.def \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
+	  --settings tests/cases/floorplan_bad/config.mk --outline tests/cases/floorplan_bad/outline.mk \
+	  > $(FLOW_BUILD)/bad/spares.txt
+	for fault in $(SPARE_FAULTS); do \
+	  grep -q "^FAIL $$fault" $(FLOW_BUILD)/bad/spares.txt || { echo "no fault reported: $$fault"; exit 1; }; \
+	done
+	@echo "floorplan check failed on every spare fault of the bad case, as it must"
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/orfs $(DEFS) $(STAMPS) $(FLOW_BUILD)/synth $(FLOW_BUILD)/outline.mk $(FINAL)

@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+import numpy
+
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.025
 ASPECT = (1.85, 2.15)
@@ -15,6 +17,21 @@ RING_CHAIN = 7
 NORTH_PORTS = re.compile(r"^(clk|rst_n|ring_\w+|test_mode|scan_\w+(\[\d+\])?|mbist_\w+)$")
 BANK_ORIENT = {0: "N", 1: "FS", 2: "N", 3: "FS", 4: "N", 5: "FS", 6: "N", 7: "FS"}
 EDGE = 4.0
+SPARE_CLUSTERS = 45
+SPARE_MIX = {
+    "tie": "sg13g2_tielo", "nand2": "sg13g2_nand2_1", "nor2": "sg13g2_nor2_1", "and2": "sg13g2_and2_1",
+    "or2": "sg13g2_or2_1", "aoi21": "sg13g2_a21oi_1", "oai21": "sg13g2_o21ai_1", "mux2": "sg13g2_mux2_1",
+    "xor2": "sg13g2_xor2_1", "inv1": "sg13g2_inv_1", "inv4": "sg13g2_inv_4", "buf2": "sg13g2_buf_2",
+    "buf4": "sg13g2_buf_4", "flop": "sg13g2_sdfrbpq_1",
+}
+SPARE_NAME = re.compile(r"^spare_(c\d+)_(\w+)$")
+# distance along the routing axes from a logic cell to the nearest spare of each kind: the
+# largest, and the one within which the given share of the control units' cells lie
+SPARE_REACH = 400.0
+SPARE_REACH_CONTROL = 200.0
+SPARE_SHARE_CONTROL = 95.0
+CONTROL_UNITS = ("u_predict", "u_dedup", "u_match", "u_out", "u_table", "u_ring", "u_clkctl", "u_mbist")
+PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)")
 
 
 def read_settings(paths):
@@ -28,7 +45,7 @@ def read_settings(paths):
 
 
 def read_lef(paths):
-    sizes, outputs = {}, {}
+    sizes, outputs, inputs = {}, {}, {}
     for path in paths:
         macro = pin = None
         for line in open(path):
@@ -38,13 +55,16 @@ def read_lef(paths):
             if words[0] == "MACRO":
                 macro = words[1]
                 outputs[macro] = set()
+                inputs[macro] = set()
             elif macro and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif macro and words[0] == "PIN":
                 pin = words[1]
             elif macro and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
                 outputs[macro].add(pin)
-    return sizes, outputs
+            elif macro and pin and words[0] == "DIRECTION" and words[1] == "INPUT":
+                inputs[macro].add(pin)
+    return sizes, outputs, inputs
 
 
 def read_def(path):
@@ -111,12 +131,115 @@ def box(location, size, orient):
     return [x, y, x + width, y + height]
 
 
+def check_spares(components, sizes, outputs, inputs, pin_net, nets, chained, check, failures):
+    clusters = {}
+    misnamed = []
+    for name, (master, location) in components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match:
+            misnamed.append(name)
+            continue
+        clusters.setdefault(match.group(1), {})[match.group(2)] = name
+    check(not misnamed, f"spare cells named spare_<cluster>_<kind> {misnamed[:4]}")
+    spares = {name: components[name] for kinds in clusters.values() for name in kinds.values()}
+    check(len(clusters) == SPARE_CLUSTERS, f"spare clusters: {len(clusters)}, planned {SPARE_CLUSTERS}")
+    check(len(spares) == SPARE_CLUSTERS * len(SPARE_MIX),
+          f"spare cells: {len(spares)}, planned {SPARE_CLUSTERS * len(SPARE_MIX)} ({len(SPARE_MIX)} a cluster)")
+
+    wrong_mix = []
+    for cluster, kinds in sorted(clusters.items()):
+        masters = {kind: components[name][0] for kind, name in kinds.items()}
+        if masters != SPARE_MIX:
+            missing = sorted(set(SPARE_MIX) - set(masters))
+            other = sorted(kind for kind in masters if SPARE_MIX.get(kind) != masters[kind])
+            wrong_mix.append(f"{cluster} (missing {' '.join(missing) or 'none'}; wrong {' '.join(other) or 'none'})")
+    check(not wrong_mix, "spare clusters hold the planned mix, one cell of each kind " + " ".join(wrong_mix[:4]))
+
+    loose = [name for name, (master, location) in spares.items() if location is None or location[3] != "FIXED"]
+    check(not loose, f"spare cells fixed ({len(loose)} not fixed) {sorted(loose)[:4]}")
+
+    untied, driven, foreign = [], [], []
+    for cluster, kinds in clusters.items():
+        tie = kinds.get("tie")
+        low = pin_net.get((tie, "L_LO")) if tie else None
+        for kind, name in kinds.items():
+            master = components[name][0]
+            for pin in inputs.get(master, ()):
+                if low is None or pin_net.get((name, pin)) != low:
+                    untied.append(f"{name}/{pin}")
+            if kind != "tie":
+                driven += [f"{name}/{pin}" for pin in outputs.get(master, ()) if (name, pin) in pin_net]
+        if low is not None:
+            foreign += [f"{inst}/{pin}" for inst, pin in nets.get(low, [])
+                        if inst == "PIN" or not inst.startswith(f"spare_{cluster}_")]
+    check(not untied, f"every spare input on its cluster's tie-low net ({len(untied)} not) {untied[:4]}")
+    check(not driven, f"spare outputs open ({len(driven)} connected) {driven[:4]}")
+    check(not foreign, f"tie-low nets of the spares hold nothing else ({len(foreign)} other pins) {foreign[:4]}")
+    stitched = sorted(chained & set(spares))
+    check(not stitched, f"no spare flop on a scan chain {stitched[:4]}")
+
+    logic = [(name, location, master) for name, (master, location) in components.items()
+             if location and master in sizes and not master.startswith("RM_") and not PHYSICAL.match(master)
+             and not name.startswith("spare_")]
+    if not logic or not spares:
+        failures.append("FAIL spare reach: no logic cells or no spares to measure")
+        return
+    centres = numpy.array([[location[0] + sizes[master][0] / 2, location[1] + sizes[master][1] / 2]
+                           for name, location, master in logic])
+    control = numpy.array([name.split(".")[0] in CONTROL_UNITS for name, _, _ in logic])
+    largest = (-1.0, None, None)
+    control_share = (-1.0, None)
+    for kind, master in SPARE_MIX.items():
+        places = [components[kinds[kind]][1] for kinds in clusters.values()
+                  if kind in kinds and components[kinds[kind]][1] is not None]
+        if not places:
+            failures.append(f"FAIL spare reach: no placed spare of kind {kind}")
+            continue
+        reach = numpy.full(len(logic), numpy.inf)
+        for x, y, _, _ in places:
+            spot = (x + sizes[master][0] / 2, y + sizes[master][1] / 2)
+            reach = numpy.minimum(reach, numpy.abs(centres[:, 0] - spot[0]) + numpy.abs(centres[:, 1] - spot[1]))
+        index = int(numpy.argmax(reach))
+        if reach[index] > largest[0]:
+            largest = (float(reach[index]), kind, logic[index][0])
+        if control.any():
+            share = float(numpy.percentile(reach[control], SPARE_SHARE_CONTROL))
+            if share > control_share[0]:
+                control_share = (share, kind)
+    check(0 <= largest[0] <= SPARE_REACH, f"spare reach: every logic cell within {SPARE_REACH:.0f} um of a spare of each"
+          f" kind (largest {largest[0]:.1f} um, {largest[2]} to {largest[1]})")
+    check(0 <= control_share[0] <= SPARE_REACH_CONTROL,
+          f"spare reach: {SPARE_SHARE_CONTROL:.0f}% of the control units' cells within {SPARE_REACH_CONTROL:.0f} um of a spare"
+          f" of each kind ({control_share[0]:.1f} um for {control_share[1]})")
+
+
+def spare_checks(args, settings, components, sizes, outputs, inputs, pin_net, nets, chained, check, failures):
+    check(settings.get("SPARE_CLUSTERS") == str(SPARE_CLUSTERS),
+          f"flow settings plan {settings.get('SPARE_CLUSTERS')} spare clusters, the specification {SPARE_CLUSTERS}")
+    check_spares(components, sizes, outputs, inputs, pin_net, nets, chained, check, failures)
+    if args.spares_from:
+        earlier = {name: value for name, value in read_def(args.spares_from)["components"].items()
+                   if name.startswith("spare_")}
+        later = {name: value for name, value in components.items() if name.startswith("spare_")}
+        moved = sorted(name for name in earlier if name in later and
+                       (earlier[name][0] != later[name][0] or earlier[name][1] != later[name][1]))
+        lost = sorted(set(earlier) - set(later))
+        added = sorted(set(later) - set(earlier))
+        check(earlier and not moved and not lost and not added,
+              f"spares as placed in {args.spares_from}: {len(earlier)} there, {len(moved)} moved or changed,"
+              f" {len(lost)} removed, {len(added)} added {(moved + lost + added)[:4]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--settings", action="append", default=[])
     parser.add_argument("--outline", required=True)
+    parser.add_argument("--spares-from", help="an earlier DEF of the same layout, whose spares must be where they are here")
+    parser.add_argument("--spares-only", action="store_true", help="utilization and spare cells alone, for a routed layout")
     args = parser.parse_args()
 
     failures = []
@@ -126,7 +249,7 @@ def main():
         (notes if condition else failures).append(("pass " if condition else "FAIL ") + message)
 
     settings = read_settings(args.settings + [args.outline])
-    sizes, outputs = read_lef(args.lef)
+    sizes, outputs, inputs = read_lef(args.lef)
     design = read_def(args.def_file)
     components = design["components"]
 
@@ -137,7 +260,7 @@ def main():
 
     missing = sorted({master for master, _ in components.values() if master not in sizes})
     check(not missing, "every master has a LEF size" + (f" (missing: {' '.join(missing[:5])})" if missing else ""))
-    cell_area = macro_area = 0.0
+    cell_area = macro_area = spare_area = 0.0
     unplaced = 0
     for name, (master, location) in components.items():
         if master not in sizes:
@@ -147,13 +270,23 @@ def main():
             macro_area += area
         elif not re.match(r"sg13g2_(fill|decap)", master):
             cell_area += area
+            if name.startswith("spare_"):
+                spare_area += area
         if location is None:
             unplaced += 1
     check(unplaced == 0, f"every instance placed ({unplaced} unplaced)")
     utilization = (cell_area + macro_area) / (core_width * core_height)
     check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"utilization {100 * utilization:.1f}% within {100 * UTILIZATION_TOLERANCE:.1f} points of {100 * UTILIZATION:.0f}%"
-          f" (cells {cell_area / 1e6:.4f} mm2, macros {macro_area / 1e6:.4f} mm2)")
+          f"utilization {100 * utilization:.2f}% within {100 * UTILIZATION_TOLERANCE:.1f} points of {100 * UTILIZATION:.0f}%"
+          f" (cells {cell_area / 1e6:.4f} mm2 with spares of {spare_area / 1e6:.4f} mm2, macros {macro_area / 1e6:.4f} mm2;"
+          f" {100 * (cell_area - spare_area + macro_area) / (core_width * core_height):.2f}% without spares)")
+
+    # A routed layout's scan paths pass repair buffers and inverter pairs that the chain trace
+    # does not follow, so there the spare flops are held off the chains by their tied inputs.
+    if args.spares_only:
+        pin_net = {(inst, pin): net for net, terms in design["nets"].items() for inst, pin in terms}
+        spare_checks(args, settings, components, sizes, outputs, inputs, pin_net, design["nets"], set(), check, failures)
+        return report(notes, failures)
 
     def macro(pattern):
         found = [name for name, (master, _) in components.items()
@@ -313,7 +446,9 @@ def main():
                     found.append((inst, pin))
         return found
 
-    scan_flops = {name for name, (master, _) in components.items() if master.startswith("sg13g2_sdf")}
+    # spare flops are tied off and never stitched (Spare cells), so a chain may not hold them
+    any_scan = {name for name, (master, _) in components.items() if master.startswith("sg13g2_sdf")}
+    scan_flops = {name for name in any_scan if not name.startswith("spare_")}
     plain = [name for name, (master, _) in components.items()
              if re.match(r"sg13g2_df", master)]
     check(not plain, f"every flop is a scan flop ({len(plain)} plain)")
@@ -324,7 +459,7 @@ def main():
         order = []
         seen = set()
         while net is not None:
-            nexts = [inst for inst, pin in behind_buffers(net) if pin == "SCD" and inst in scan_flops]
+            nexts = [inst for inst, pin in behind_buffers(net) if pin == "SCD" and inst in any_scan]
             if len(nexts) != 1:
                 break
             flop = nexts[0]
@@ -356,11 +491,18 @@ def main():
         wanted = "ring_clk" if chain == RING_CHAIN else "clk"
         check(roots == {wanted}, f"scan chain {chain} holds only {wanted} flops (clock roots {sorted(map(str, roots))})")
         check(not re.fullmatch(sync_pattern, order[-1]), f"scan chain {chain} does not end on a synchronizer flop ({order[-1]})")
-    check(chained == scan_flops and scan_flops, f"every scan flop is on a chain ({len(scan_flops - chained)} left off)")
+    check(scan_flops <= chained and scan_flops, f"every scan flop is on a chain ({len(scan_flops - chained)} left off)")
 
-    enable = [inst for net, terms in design["nets"].items() for inst, pin in terms if pin == "SCE"]
+    enable = [inst for net, terms in design["nets"].items() for inst, pin in terms
+              if pin == "SCE" and not inst.startswith("spare_")]
     check(len(enable) >= len(scan_flops), f"scan enable reaches every scan flop ({len(enable)} SCE pins connected)")
 
+    spare_checks(args, settings, components, sizes, outputs, inputs, pin_net, design["nets"], chained, check, failures)
+
+    return report(notes, failures)
+
+
+def report(notes, failures):
     for line in notes + failures:
         print(line)
     print(f"check_floorplan: {len(failures)} failed, {len(notes)} passed")
