@@ -59,13 +59,14 @@ CHECKS_WORKLOADS := full quarter idle
 .PHONY: checks check-scan check-mbist-netlist check-xprop check-xprop-layout check-gating check-power check-enables \
   check-tm2 check-pins check-ir-picture checks-bad check-scan-bad check-mbist-netlist-bad check-xprop-bad \
   check-gating-bad check-power-bad check-enables-bad check-tm2-bad check-pins-bad check-ir-picture-bad \
-  check-clock-tree check-clock-tree-bad check-xprop-layout-bad check-mutant-trace check-mutant-trace-bad check-wells check-wells-bad check-scan-hops check-scan-hops-bad
+  check-clock-tree check-clock-tree-bad check-xprop-layout-bad check-mutant-trace check-mutant-trace-bad check-wells check-wells-bad check-scan-hops check-scan-hops-bad \
+  check-spares check-spares-bad
 
 .PRECIOUS: $(CHECKS_OUT)/sim/%.f $(CHECKS_OUT)/sim/%.log $(CHECKS_OUT)/sim/%.window $(CHECKS_OUT)/sim/%.vcd \
   $(CHECKS_OUT)/power/%.log
 
 CHECKS_TARGETS := check-scan check-scan-hops check-mbist-netlist check-xprop check-gating check-power check-enables \
-  check-tm2 check-pins check-ir-picture
+  check-tm2 check-pins check-ir-picture check-spares
 # routed layouts only: the clock tree, and the four-state check on the routed netlist
 ifneq ($(filter final eco,$(CHECKS_STAGE)),)
 CHECKS_TARGETS += check-clock-tree check-xprop-layout check-mutant-trace
@@ -180,6 +181,10 @@ check-gating: $(CHECKS_NETLIST)
 check-gating-bad:
 	! $(CHECKS_PYTHON) scripts/gated_flops.py tests/cases/gated_flops_bad/netlist.v
 	@echo "gated flop share failed on the netlist with ungated flops, as it must"
+	mkdir -p $(CHECKS_DIR)/bad
+	! $(CHECKS_PYTHON) scripts/gated_flops.py tests/cases/gated_flops_spare_bad/netlist.v > $(CHECKS_DIR)/bad/gated_spares.txt
+	grep -q '^flops 3, behind a clock gate 2, .* 1 spare flops with a tied clock left out$$' $(CHECKS_DIR)/bad/gated_spares.txt
+	@echo "gated flop share left out the tied spare flop and failed on a spare-named flop on a live clock, as it must"
 
 # workload runs on the layout's netlist: figures first, then the window with its activity
 $(CHECKS_OUT)/sim/%.f: $(CHECKS_NETLIST)
@@ -260,6 +265,14 @@ check-enables: $(foreach workload,$(CHECKS_WORKLOADS),$(CHECKS_OUT)/sim/$(worklo
 check-enables-bad:
 	! $(CHECKS_PYTHON) scripts/macro_enables.py $(foreach workload,$(CHECKS_WORKLOADS),--$(workload) tests/cases/enables_bad/$(workload).log)
 	@echo "macro enables failed on the counts with an idle macro access, as it must"
+
+# spare cells against their plan, each where placement put it (Spare cells, in the specification)
+check-spares: $(CHECKS_DEF)
+	$(CHECKS_PYTHON) scripts/check_floorplan.py --def $< --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --settings flow/config.mk --outline $(CHECKS_FLOW)/outline.mk \
+	  --spares-from $(CHECKS_FLOW)/def/3_3_place_gp.def --spares-only
+
+check-spares-bad: flow-check-spares-bad
 
 # distance between neighbours on each scan chain
 check-scan-hops: $(CHECKS_DEF)

@@ -44,6 +44,47 @@ foreach query [lsort -unique $unmatched] {
 }
 
 with_output_to_variable gaps { check_setup -verbose -unconstrained_endpoints -no_clock }
+
+# Spare flops have their clock and every input tied low and are never timed (Spare cells, in
+# the specification), so their pins leave the list, as long as a tie cell drives the pin.
+proc tied_low {name} {
+  lassign [split $name /] inst_name pin_name
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} { return 0 }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match sg13g2_tielo [[[$other getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# A warning stays unless every pin listed under it was a spare's.
+set kept {}
+set spare_pins 0
+set header ""
+set header_spares 0
+foreach line [concat [split [string trimright $gaps] "\n"] [list "Warning: end"]] {
+  if {[string trim $line] eq ""} continue
+  if {[string match Warning:* $line]} {
+    if {$header ne "" && !$header_spares} { lappend kept $header }
+    set header $line
+    set header_spares 0
+    continue
+  }
+  if {[regexp {^spare_c\d+_flop/\w+$} [string trim $line]] && [tied_low [string trim $line]]} {
+    incr spare_pins
+    incr header_spares
+    continue
+  }
+  if {$header ne ""} {
+    lappend kept $header
+    set header ""
+  }
+  lappend kept $line
+}
+if {$spare_pins} { puts "note: $spare_pins pins of tied spare flops left out of the untimed pins" }
+set gaps [join $kept "\n"]
 if {[string trim $gaps] ne ""} {
   puts "FAIL unconstrained: $sdc leaves endpoints untimed"
   set lines [split [string trimright $gaps] "\n"]

@@ -16,7 +16,16 @@ parser.add_argument("--min-pct", type=float, default=90.0)
 args = parser.parse_args()
 
 netlist = Netlist(args.netlist)
-flops = [name for name, (cell, _) in netlist.instances.items() if FLOP.match(cell)]
+
+
+def tied_spare(name, pins):
+    driver = netlist.driver(pins.get("CLK", ""))
+    return name.startswith("spare_") and driver is not None and netlist.instances[driver[0]][0].startswith("sg13g2_tie")
+
+
+# spare flops have their clock tied and hold no state (Spare cells, in the specification)
+spares = {name for name, (cell, pins) in netlist.instances.items() if FLOP.match(cell) and tied_spare(name, pins)}
+flops = [name for name, (cell, pins) in netlist.instances.items() if FLOP.match(cell) and name not in spares]
 if not flops:
     sys.exit(f"gated flops: no flops in {args.netlist}")
 
@@ -51,7 +60,8 @@ for flop in flops:
         ungated[(flop.split(".")[0], source)] += 1
 
 share = 100.0 * gated / len(flops)
-print(f"flops {len(flops)}, behind a clock gate {gated}, share {share:.1f}% (at least {args.min_pct:.0f}%)")
+print(f"flops {len(flops)}, behind a clock gate {gated}, share {share:.1f}% (at least {args.min_pct:.0f}%);"
+      f" {len(spares)} spare flops with a tied clock left out")
 for (unit, source), count in sorted(ungated.items(), key=lambda item: -item[1]):
     print(f"  ungated {count:5d}  {unit}  clock from {source}")
 if share < args.min_pct:
