@@ -169,7 +169,7 @@ module pebble_trk_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("test=%s", test));
-    folder = {"build/eco/tests/cases/", test, "/"};
+    folder = {"tests/cases/", test, "/"};
     if (test != "") begin
       $readmemh({folder, "core.hex"}, core_mem);
       $readmemh({folder, "ring.hex"}, ring_mem);
