@@ -53,8 +53,10 @@ export REMOVE_ABC_BUFFERS = 0
 
 # placement
 # The cells need 0.37 of the free area. At 0.42 the placer left empty patches outside the
-# array band and packed the band, where every vertical route of the design crosses.
-export PLACE_DENSITY = 0.38
+# array band and packed the band, where every vertical route of the design crosses. At 0.38
+# release 2.0's window cells packed against the strap's via stacks at x = 1,035 um, where the
+# bank data turn east, and global routing overflowed there by 6 tracks; 0.37 spreads them.
+export PLACE_DENSITY = 0.37
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Timing-driven placement weights nets by slack but keeps none of its own repairs, which it
