@@ -91,8 +91,12 @@ export STAGE_REPORTS = $(PEBBLE_BUILD)/reports
 export CTS_CLUSTER_SIZE = 8
 export CTS_MACRO_EARLY = 0.7
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
+# Buffers up to sg13g2_buf_8: on release 2.0's placement the builder took 107 sg13g2_buf_16 for
+# the trunks (80 on release 1.4's), which drew 2.0 mW of the tree's 6.4 mW at full load and put
+# quarter load at 8.61 mW of standard cells against 8.57 (run t4); without them 8.23 (run t5).
+export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  $(CTS_TREE_ARGS)
+  -buf_list {$(CTS_BUF_LIST)} $(CTS_TREE_ARGS)
 # The ring clock's tree is built again after the core clock's, in a call of its own
 # (flow/post_cts.tcl), so that its balance follows the ring's own sinks.
 export CTS_RING_ARGS = -clk_nets ring_clk
