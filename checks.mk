@@ -19,27 +19,19 @@ CHECKS_FLOW := $(abspath $(FLOW_BUILD))
 CHECKS_SYNTH_NETLIST := $(CHECKS_FLOW)/synth/pebble_trk.v
 CHECKS_PLACED_DEF := $(CHECKS_FLOW)/def/3_5_place_dp.def
 
-# placed design, or the routed one with its own netlist and extracted parasitics; eco is the
-# routed release 1.5 layout, whose simulations take the patched RTL, testbench and cases
+# placed design, or the routed one with its own netlist and extracted parasitics
 CHECKS_SOURCES :=
 CHECKS_GDS := $(CHECKS_FLOW)/final/pebble_trk.gds
 ifeq ($(CHECKS_STAGE),final)
 CHECKS_DEF := $(CHECKS_FLOW)/def/6_final.def
 CHECKS_NETLIST := $(CHECKS_FLOW)/final/pebble_trk.v
 CHECKS_SPEF := $(CHECKS_OUT)/pebble_trk.spef
-else ifeq ($(CHECKS_STAGE),eco)
-CHECKS_DEF := $(CHECKS_FLOW)/def/record/6_final.def
-CHECKS_NETLIST := $(CHECKS_FLOW)/final/record/pebble_trk.v
-CHECKS_GDS := $(CHECKS_FLOW)/final/record/pebble_trk.gds
-CHECKS_SPEF := $(CHECKS_OUT)/pebble_trk.spef
-CHECKS_SOURCES := build/eco/
-CHECKS_SYNTH_NETLIST := $(abspath build/eco/synth/pebble_trk.v)
 else ifeq ($(CHECKS_STAGE),placed)
 CHECKS_DEF := $(CHECKS_PLACED_DEF)
 CHECKS_NETLIST := $(CHECKS_OUT)/pebble_trk.v
 CHECKS_SPEF :=
 else
-$(error CHECKS_STAGE is placed, final or eco, not $(CHECKS_STAGE))
+$(error CHECKS_STAGE is placed or final, not $(CHECKS_STAGE))
 endif
 CHECKS_DESIGN := $(CHECKS_SOURCES)design.json
 CHECKS_RTL := $(CHECKS_SOURCES)rtl/trk_pkg.sv $(filter-out $(CHECKS_SOURCES)rtl/trk_pkg.sv,$(wildcard $(CHECKS_SOURCES)rtl/*.sv))
@@ -68,7 +60,7 @@ CHECKS_WORKLOADS := full quarter idle
 CHECKS_TARGETS := check-scan check-scan-hops check-mbist-netlist check-xprop check-gating check-power check-enables \
   check-tm2 check-pins check-ir-picture check-spares
 # routed layouts only: the clock tree, and the four-state check on the routed netlist
-ifneq ($(filter final eco,$(CHECKS_STAGE)),)
+ifeq ($(CHECKS_STAGE),final)
 CHECKS_TARGETS += check-clock-tree check-xprop-layout check-mutant-trace
 endif
 
@@ -162,8 +154,8 @@ define xprop
 endef
 
 check-xprop: $(CHECKS_SYNTH_NETLIST)
-	$(call xprop,$(CHECKS_RTL) $(CHECKS_RTL_MODELS),,$(CHECKS_DIR)/xprop/$(if $(CHECKS_SOURCES),eco_)rtl)
-	$(call xprop,$(CHECKS_CELLS) $(CHECKS_MACRO_MODELS) $<,$(SIM_NETLIST_OPTIONS),$(CHECKS_DIR)/xprop/$(if $(CHECKS_SOURCES),eco_)synth)
+	$(call xprop,$(CHECKS_RTL) $(CHECKS_RTL_MODELS),,$(CHECKS_DIR)/xprop/rtl)
+	$(call xprop,$(CHECKS_CELLS) $(CHECKS_MACRO_MODELS) $<,$(SIM_NETLIST_OPTIONS),$(CHECKS_DIR)/xprop/synth)
 
 check-xprop-layout: $(CHECKS_NETLIST)
 	$(call xprop,$(CHECKS_CELLS) $(CHECKS_MACRO_MODELS) $<,$(SIM_NETLIST_OPTIONS),$(CHECKS_OUT)/xprop/layout)
@@ -332,14 +324,14 @@ $(CHECKS_OUT)/clock/%.figures: $(CHECKS_DEF) $(CHECKS_SPEF) $(SDC_FILES) scripts
 	  $(CHECKS_OPENROAD) scripts/clock_tree.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
 	mv $@.part $@
 
-ifneq ($(filter final eco,$(CHECKS_STAGE)),)
+ifeq ($(CHECKS_STAGE),final)
 check-clock-tree: $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_OUT)/clock/$(corner).figures) $(CHECKS_CLOCK_TARGETS) \
   scripts/clock_tree.py
 	$(CHECKS_PYTHON) scripts/clock_tree.py --targets $(CHECKS_CLOCK_TARGETS) -o $(CHECKS_OUT)/clock/report.txt \
 	  $(filter %.figures,$^)
 else
 check-clock-tree:
-	@echo "clock tree: the placed design has no tree yet, so run this check with CHECKS_STAGE=final or eco"; exit 1
+	@echo "clock tree: the placed design has no tree yet, so run this check with CHECKS_STAGE=final"; exit 1
 endif
 
 # $(1) targets, $(2) figures, $(3) report, $(4) the fault that the report must name
