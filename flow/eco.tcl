@@ -83,6 +83,11 @@ if {[worst_slack -max] < 0} {
 if {[worst_slack -min] < 0} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_args
 }
+
+# Capacitance on the extracted wires, scaled for the slow corner as sign-off reads it. The
+# flow's estimate held an SRAM read net of release 2.0 under 64 fF that sign-off measured
+# at 67.6 fF (run r20-w3).
+repair_design -cap_margin 0
 detailed_placement
 check_placement -verbose
 
