@@ -21,10 +21,10 @@ CHECKS_PLACED_DEF := $(CHECKS_FLOW)/def/3_5_place_dp.def
 
 # placed design, or the routed one with its own netlist and extracted parasitics
 CHECKS_SOURCES :=
-CHECKS_GDS := $(CHECKS_FLOW)/final/pebble_trk.gds
+CHECKS_GDS := $(CHECKS_FLOW)/final/pebble_trk_eco.gds
 ifeq ($(CHECKS_STAGE),final)
-CHECKS_DEF := $(CHECKS_FLOW)/def/6_final.def
-CHECKS_NETLIST := $(CHECKS_FLOW)/final/pebble_trk.v
+CHECKS_DEF := $(CHECKS_FLOW)/def/7_eco.def
+CHECKS_NETLIST := $(CHECKS_FLOW)/final/pebble_trk_eco.v
 CHECKS_SPEF := $(CHECKS_OUT)/pebble_trk.spef
 else ifeq ($(CHECKS_STAGE),placed)
 CHECKS_DEF := $(CHECKS_PLACED_DEF)

@@ -1,6 +1,6 @@
 HANDOFF := build/handoff
-HANDOFF_ODB ?= $(RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(FINAL)/pebble_trk.gds
+HANDOFF_ODB ?= $(RESULTS)/7_eco.odb
+HANDOFF_GDS ?= $(FINAL)/pebble_trk_eco.gds
 HANDOFF_MODES := func shift mbist
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_VIEW_SDC := constraints/pebble_trk_view.sdc
@@ -34,7 +34,7 @@ handoff_latency = $(foreach corner,$(HANDOFF_CORNERS),\
 .PHONY: handoff handoff-check handoff-check-bad handoff-latency
 
 # the routed database is written with the final DEF
-$(RESULTS)/6_final.odb: $(DEFS)/6_final.def ;
+$(RESULTS)/7_eco.odb: $(DEFS)/7_eco.def ;
 
 # GDS, LEF and netlist, Liberty and SPEF at three corners, and the SDC of each mode, then each view
 # read back as a chip reads it

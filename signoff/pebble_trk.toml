@@ -11,8 +11,9 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/synth/pebble_trk.v"
-def = "$flow/def/6_final.def"
-gds = "$flow/final/pebble_trk.gds"
+# the layout after the ECO round on the routed database (make flow-eco)
+def = "$flow/def/7_eco.def"
+gds = "$flow/final/pebble_trk_eco.gds"
 
 [decks]
 extra_rules = false
