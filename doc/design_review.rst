@@ -17,7 +17,12 @@ plan for synthesis's register gates, the ring's rebuilt tree and the input
 stage's regions) was reviewed the same way and gave seven cases (R7-1 to
 R7-7). The displacement field of release 1.5 (bits [21:14] of every record,
 added by a functional ECO on the routed release 1.4 layout) was reviewed the
-same way and gave three cases (R8-1 to R8-3). Each row gives the failing
+same way and gave three cases (R8-1 to R8-3). The spare cells of release 2.0
+were reviewed the same way, from the requirements, the specification's
+section and the layout of run rel20, by concrete fixes made from the nearest
+spares, and gave eight cases (R9-1 to R9-8); the figures marked as estimates
+come from OpenROAD sessions on rel20's final DEF with the spares reconnected
+in memory and parasitics estimated from placement. Each row gives the failing
 case, its severity, the fix, and the test or run that covers it. Bench runs
 are named by their ``+test`` argument.
 
@@ -491,3 +496,146 @@ are named by their ``+test`` argument.
        with bit 6 set and bit 7 clear that the specification allows
        (Displacement field).
      - ``edges``; fault ``record_field_narrow`` fails the bench
+   * - R9-1
+     - A new state bit in the record unit takes a spare flop on the record
+       register's clock net, as the plan's use procedure states. In rel20
+       that register's gate (``u_out.clockgate$_1``) drives 64 flops through
+       eight leaves (``clknet_leaf_0`` to ``7`` of ``u_out._001_``), and every
+       leaf already has 8 flops. Across the block, 415 of the 1,285 leaf nets
+       have 8 loads. With ``spare_c36_flop`` on ``clknet_leaf_6_u_out__001_``
+       (19 um from its driver), ``report_check_types -max_fanout`` reports
+       ``clkbuf_leaf_6_u_out__001_/X`` at 9 against 8. That breaks the
+       sign-off's fanout limit, which covers clocks. One level up, on
+       ``clknet_2_1__f_u_out__001_`` (4 loads), the flop is clocked 0.179 ns
+       ahead of the record bits at the slow corner (extracted: 2.554 ns
+       against 2.733 ns). The reset nets of record bits 14 and 21
+       (``net65834`` and ``net65881``) also hold 8 loads.
+     - major
+     - Open. The use procedure picks the clock, reset and scan-enable connections
+       by fanout. It takes a leaf of the same gate with fewer than 8 loads.
+       Failing that, it takes the branch net above the leaves, with the
+       arrival difference timed. Another option is a spare ``buf_4`` from the
+       cluster, driven from the branch net as a new leaf buffer. Near
+       ``spare_c36_flop``, ``net62947`` (reset, 6 loads, 7.6 um away) and
+       ``scan_en_tree_0_650_net`` (7 loads, 37.5 um away) have room. The ECO
+       script checks fanout before routing.
+     - ``report_check_types -max_fanout`` in the ECO round, sign-off
+       ``electrical`` on the ECO layout
+   * - R9-2
+     - The predictor's clock gates drive their flops directly, with no leaf
+       buffer. ``u_predict.clockgate$_1`` (``sg13g2_slgcp_1``) drives
+       displacement bits 0 to 3. The nearest spare flop, ``spare_c12_flop``,
+       is 166 um from that gate. Putting it on ``u_predict._0001_`` moves the
+       four bits' clock arrival at the slow corner from 3.400 to 3.531 ns.
+       Hold slack into those bits at the fast corner falls from 0.124 to
+       0.059 ns (estimate; 0.147 ns extracted before the change). The
+       block's hold goal is 0.063 ns, and r20_w1's worst hold slack is
+       0.078 ns. Setup slack of the paths launched from those bits falls
+       from 2.151 to 1.956 ns.
+     - minor
+     - Open. A used flop far from its gate gets its clock through a spare buffer
+       beside the flop, or the gate's net is split with a spare buffer.
+       Either way, the change is timed at both corners against the block's
+       goals before routing.
+     - trial ECO timed at slow and fast, sign-off ``goals``
+   * - R9-3
+     - This is release 1.5's eight-bit fix built from spares. Within 150 um
+       of detour, the 704 um route in rel20 (displacement register centroid
+       at (2,005, 370) um, record bits 14 to 21 at (2,663, 416) um) passes
+       four clusters (c12, c37, c13 and c36). They hold 4 ``buf_4``, 4
+       ``buf_2`` and 4 inverter pairs, which is 12 buffer stages for the fix's
+       16. Of the three clusters within 310 um of the source, c33 and c05 lie
+       off the route (detours of 342 and 392 um). The fix therefore uses
+       every buffer of six clusters (c12, c33, c05, c13, c36 and c35), five
+       of its eight stages at each end are ``buf_2`` or an inverter pair, and
+       no buffer is left near either end. With that mix, the estimate gives
+       713 to 1,316 um of wire a bit (683 to 740 um direct), spans of up to
+       948 um behind a single spare, and setup slack of 4.88 to 5.36 ns
+       (slow) with hold slack of 0.52 to 0.75 ns (fast). In a 1.1 to 1.2 mm
+       model (eight predictor flops near (1,816, 135) um to the same record
+       bits), the estimate gives spans of up to 1,040 um, setup slack of
+       4.69 to 5.08 ns and hold slack of 0.61 to 0.73 ns. With halfway
+       clusters (c37, c12 and c06), it gives 4.87 to 5.18 ns and 0.52 to
+       0.65 ns. The worst slew at a spare's input is 0.658 ns (a ``buf_2``
+       over 1,030 um), against the flow's limit of 0.75 ns. Both of
+       ``u_predict``'s extra clusters lie farther from the displacement
+       register than grid cluster c12 (c33 at 171 um and c34 at 325 um,
+       against 142 um). The farthest-cell rule puts them at the unit's
+       outlying cells, not beside the registers that the plan's table names.
+     - minor
+     - Open. The plan states the capacity. An eight-bit fix of this length uses
+       six clusters, and a ``buf_2`` or an inverter pair can drive about
+       1 mm within the slew limit. The extra clusters of ``u_predict`` and
+       ``u_out`` are placed beside the registers that the table names (the
+       displacement and record registers), or the mix gets a second
+       ``buf_4``.
+     - ``check-spares`` distances from the named registers, a trial ECO of
+       release 1.5's fix
+   * - R9-4
+     - A fix joins a spare's input to a long new net (up to 948 um from c05
+       to c35 in R9-3). The flow's only ECO round repairs antennas with
+       ``repair_antennas``, which adds diodes, and it places the fill cells
+       again. Either step changes the base layers. The plan says that only
+       the metal and via masks change, but it names no ECO configuration
+       that holds that.
+     - minor
+     - Open. The spare ECO's sign-off configuration keeps ``base_layers`` and
+       ``placement`` in ``[frozen]`` and lists the used spares under
+       ``except`` for ``netlist`` and ``clock_tree`` (a new sink), with a
+       reason. Antennas are repaired by a layer change in the router, never
+       by a diode, and the round fails otherwise.
+     - sign-off ``frozen`` and ``antenna`` on the ECO layout
+   * - R9-5
+     - The project's own checks do not allow for a used spare.
+       ``check-spares`` runs at every checks stage, the ECO stage included.
+       On any layout that uses a spare, it fails "every spare input on its
+       cluster's tie-low net" and "spare outputs open". The floorplan check
+       leaves flops named ``spare_*`` out of the chain and scan-enable counts
+       by name. A used spare flop on a live clock is therefore off every
+       chain with no check counting it. The gated-flop check, by contrast,
+       tests for the tied clock. "The fix lists it as an unscanned flop"
+       names no list and no check, and the requirements ask for full scan.
+     - minor
+     - Open. Used spares are listed in the flow's settings, or renamed when used.
+       The checks hold unused spares to the plan and count used ones as
+       logic. A used flop is stitched into its nearest chain in the same
+       metal change (R9-1 gives a scan-enable net with room), and the chain
+       lengths of the scan shift simulation are updated. Otherwise the chain
+       check reports it as a listed exception, found by its live clock.
+     - ``check-spares`` and ``flow-check`` with a bad case holding one used
+       spare, ``check-scan`` on the ECO netlist
+   * - R9-6
+     - On the routed layout, ``check-spares`` runs with ``--spares-only``
+       and passes an empty set of chains. It then prints "pass no spare
+       flop on a scan chain []" without tracing any chain. That is a pass
+       where nothing was checked.
+     - minor
+     - Open. On the routed layout the line says that the chains are not traced
+       there, and it is not counted as a pass. The tied ``SCD`` and ``SCE``
+       pins, which the tie-net line covers, are what hold there.
+     - ``check-spares`` output on the final layout
+   * - R9-7
+     - ``check-clock-tree`` fails on rel20: ``ring_clk`` ``stages_min`` is 5
+       against 4 (tolerance 20%), so the check reports CLOCK TREE FAIL. It
+       fails the same way on rel20n, built without spares, while release 1.5
+       passed with 4. The plan compares only the buffer counts of ``clk``
+       (1,181 against 1,232) and reads as though rel20 met the check.
+     - minor
+     - Done in run t4: the ring tree meets its stages. The plan states the miss and that the spares do not cause it. The
+       ring tree or its target is fixed, or the miss is listed as pending
+       with its figure.
+     - ``check-clock-tree`` on rel20
+   * - R9-8
+     - The flow warns RSZ-9918 nine times a build, in the resize,
+       clock-tree and global-route stages, each time for 45 constant
+       outputs of the spare ties. A logic tie net that the repair left
+       overloaded would only raise the count to 46, with no new message. The
+       plan also says that the spares are fixed, but the placement script
+       sets FIRM, which the DEF writes as FIXED. The floorplan check
+       therefore cannot tell the two apart, and a later script that resets
+       locked cells to PLACED would free the spares.
+     - minor
+     - Open. A flow check compares RSZ-9918's count with the number of spare ties
+       and fails when it is higher. The spares are set FIXED, as the plan
+       says.
+     - ``flow-check`` on rel20 and on a bad log with 46

@@ -526,3 +526,18 @@ constraints with the tree built but without the sign-off's driving cell,
 The sign-off's +0.227 ns rests on the assumed ``buf_4`` delay into the
 0.245 pF pin (0.225 ns). The integration notes give the chip's side of it
 (Timing budgets).
+
+Views of the release 2.0 layout so far
+--------------------------------------
+
+``make handoff`` was run on the layout after the ECO round (runs ``t5`` and
+``r20-w4``) into ``build/handoff``, and ``make handoff-check`` passed. The
+netlist holds the 630 spare cells with their outputs open, and the Liberty
+views have the same ports and arcs as release 1.5's. Read back with the
+chip's registers at the block's mean register arrival (``make
+handoff-latency``), every port meets setup and hold at every corner (0 of
+120 port slacks below zero). The thinnest are hold on ``in_data``: +0.213,
++0.126 and +0.049 ns at the slow, typical and fast corners (``in_data[27]``,
+``in_data[31]``), against +0.027, +0.051 and +0.038 ns on release 1.5's
+views, so the chip's side of that budget (integration notes, Timing budgets)
+still holds. The worst setup is +1.906 ns (``scan_in[0]``, slow).

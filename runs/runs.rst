@@ -757,3 +757,103 @@ buffers.
      - 0
      - 871,384 (cells, sign-off)
      - signoff_release.rst
+   * - r20-bench (commit 86183cb and later)
+     - release 2.0 RTL and testbench
+     - ``lock``, ``design``, ``bench`` 16 of 16, ``faults`` 3 of 3 (the record-field faults on ``rtl/``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release20.rst
+   * - rel20a, rel20b, rel20n
+     - release 2.0 netlist; spare plans 7 x 4 + 17 and 8 x 5 + 7, and no spares
+     - final layout; ``clk`` tree 1,885, 1,220 and 1,232 buffers
+     - n/a
+     - n/a
+     - n/a
+     - rel20n: 4
+     - 0
+     - n/a
+     - release20.rst, plan.rst (Spare cells)
+   * - rel20
+     - release 2.0 netlist, spares 7 x 5 + 12, density 0.38
+     - final layout, own checks (``ring_clk`` stages and quarter share missed)
+     - +0.500 (global route)
+     - 0
+     - +0.140 (global route)
+     - 6
+     - 0
+     - 878,160 (cells, sign-off)
+     - release20.rst
+   * - r20-w1
+     - rel20 layout
+     - whole sign-off: SIGNOFF PASS, 31 checks (mutants 26 of 30)
+     - +0.588 (sign-off)
+     - 0
+     - +0.078 (sign-off, fast)
+     - 6
+     - 0
+     - 878,160 (cells, sign-off)
+     - release20.rst
+   * - t1, t2, t3, t4
+     - rel20 with density 0.37, Metal3 reserve 0.30, both (t3 at 4 threads, t4 at 8)
+     - global route (t1, t2), final layout (t3, t4), own checks (t4: 13 of 14, quarter load 8.610 mW over 8.57)
+     - +0.754 (t3, t4, global route)
+     - 0
+     - +0.134 (global route)
+     - 2, 3, 1, 1
+     - 0
+     - n/a
+     - release20.rst
+   * - r20-w2
+     - t4 layout
+     - whole sign-off: SIGNOFF FAIL on ``electrical`` (two SRAM outputs at 69.6 and 68.7 fF against 64), ``goals`` (power 48.56 mW, hold +0.055 ns) and ``record``
+     - +0.692 (sign-off)
+     - 0
+     - +0.055 (sign-off, fast)
+     - 1
+     - 0
+     - n/a
+     - release20.rst
+   * - t5
+     - t4 with the tree of buffers up to ``sg13g2_buf_8``
+     - final layout; every power target of ``check-power`` met; ``check-clock-tree`` 30 of 30
+     - +0.557 (global route)
+     - 0
+     - +0.140 (global route)
+     - 4
+     - 0
+     - n/a
+     - release20.rst
+   * - r20-w3 (commit e6965ca)
+     - t5 layout
+     - whole sign-off with ``--record``: SIGNOFF FAIL on ``electrical`` (one SRAM read net at 67.6 fF against 64), ``mutants`` open (``tool:``)
+     - +0.665 (sign-off)
+     - 0
+     - +0.075 (sign-off, fast)
+     - 4
+     - 0
+     - 878,204 (cells, sign-off)
+     - release20.rst
+   * - r20-w4 (commit d651a8c)
+     - t5 layout after the ECO round (2 buffers, 14 cells resized, 32 nets rerouted)
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks (mutants 26 of 30); own checks 14 of 14 (checks-w4); hand-off views read back
+     - +0.665 (sign-off)
+     - 0
+     - +0.075 (sign-off, fast)
+     - 4
+     - 0
+     - 878,193 (cells, sign-off)
+     - release20.rst, handoff.rst
+   * - drc-extra20
+     - t5 layout, before the ECO round
+     - extra DRC rules and density: Activ 35.19%; rule parts not all ended at this writing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release20.rst

@@ -10,145 +10,112 @@ the east edge. It is one flat block on IHP SG13G2 with a 137 MHz core clock, a
 20 MHz configuration ring, 12 SRAM macros, full scan, memory BIST and three
 levels of clock gating.
 
-![Release 1.5 routed layout, cells coloured by unit, the ECO's cells and wires marked in cyan](doc/pebble_trk_eco_layout.png)
+![Release 2.0 routed layout so far (run t5), cells coloured by unit, the spare cells marked in cyan](doc/pebble_trk_layout.png)
 
-The picture shows the routed release 1.5 layout (run `eco-w2`) with the
-routing dimmed: the eight window banks down the west edge, the template macros
-(north) and track tables (south), the lanes in red in a row under the template
-macros, the rest of the correlation array in orange, the window unit in blue,
-the ingest unit in light blue, the best-match logic in green, the duplicate
-set in yellow-green, the record output in yellow at the east edge, the
-predictor in purple, the track table control in magenta, the bank and table
-wrappers in brown, the clock and ring control in teal and the clock tree in
-white. The 16 cells and 16 nets of the release 1.5 ECO are marked in cyan,
-from the predictor (south) to the record register at the east edge (`make
-doc/pebble_trk_eco_layout.png`). Release 1.4's layout, rebuilt as it was
-released, is `doc/pebble_trk_layout.png`.
+The picture shows the routed layout of release 2.0 as it stands (run `t5`)
+with the routing dimmed: the eight window banks down the west edge, the
+template macros (north) and track tables (south), the lanes in red in a row
+under the template macros, the rest of the correlation array in orange, the
+window unit in blue, the ingest unit in light blue, the best-match logic in
+green, the duplicate set in yellow-green, the record output in yellow at the
+east edge, the predictor in purple, the track table control in magenta, the
+bank and table wrappers in brown, the clock and ring control in teal and the
+clock tree in white. The 45 clusters of spare cells are marked in cyan (`make
+doc/pebble_trk_layout.png`).
 
-**Status: release 1.5, signed off by run `release-1.5b`: `signoff run signoff/pebble_trk_eco.toml --release` on the ECO layout gave `SIGNOFF PASS` with 32 checks and nothing open.** Release 1.5 adds the frame's effective
-displacement to bits [21:14] of every record (`doc/interface.rst`, Records).
-It is a functional ECO on the routed release 1.4 database: release 1.4's RTL,
-testbench, cases, constraints and flow scripts are unchanged, `make` still
-rebuilds release 1.4's final DEF byte for byte, and the ECO is a scripted
-stage on it (`flow/record_eco.tcl`, flow variant `record`) with the RTL, model
-and test changes as a patch (`eco/record_displacement.patch`) that `make`
-applies to a copy under `build/eco`. The record register's bits [21:14]
-already existed as scan flops with their inputs tied low, so the ECO adds 16
-buffers in fill sites, removes one tie cell and reroutes 25 nets; no cell of
-release 1.4 moved. The record of the change is `runs/release15_eco.rst`.
+**Status: release 1.5 is the signed-off release. Release 2.0, which this commit builds, is in progress and not signed off.**
 
-A clean checkout of commit cbb46b9 builds both layouts with `make signoff`
-(run `rel15`, 92 minutes): release 1.4's final DEF equals the released one
-byte for byte and the ECO's equals the working tree's. The release run
-`release-1.5b` was made in the working tree at commit db150d0 on that ECO
-layout, with nothing else on the machine, at `-j 8` (`runs/signoff_release.rst`,
-Release 1.5). Its mutant bar passed at 26 of 30 because the sign-off's proof
-that mutant 0 changes no output ended inside its processor-time limit. That
-proof needs 15 to 24 s of processor time against a limit of 20 s, so it misses
-in some runs on this machine, with nothing beside it or not: the release run
-of release 1.4's configuration just before (`release-1.4c`) missed it and
-failed on the mutant bar alone, and so did the earlier whole runs listed in
-the records. Both configurations keep that item in `signoff/pending` with a
-`tool:` reason, and `make check-mutant-trace` stands in for the proof
-(`runs/mutants.rst`, Mutant 0's proof). Release 1.4 stays signed off by its
-own release run (`release-1.4`) and is rebuilt by the same `make signoff`.
+Release 1.5 adds the frame's effective displacement to bits [21:14] of every
+record (`doc/interface.rst`, Records), made as a functional ECO on the routed
+release 1.4 layout. The release run `release-1.5b` (`signoff run
+signoff/pebble_trk_eco.toml --release` at commit db150d0) ended `SIGNOFF PASS`
+with 32 checks and nothing open (`runs/signoff_release.rst`, Release 1.5).
+Release 1.4 is signed off by its own release run `release-1.4`.
+
+Release 2.0 is a full-layer revision. Release 1.5's change is in the RTL
+(the RTL differs from release 1.4's by exactly the patch's RTL hunks), the
+testbench and cases are release 1.5's, and the layout is a new implementation
+of the whole flow on the same outline, floorplan, frozen pins, power grid and
+clock plan, with 45 clusters of spare cells for later fixes in metal alone
+(specification, Spare cells). The record of the work is `runs/release20.rst`.
+So far the layout of run `t5` meets every power target and the clock-tree
+targets, and its whole sign-off in the working tree (run `r20-w4`) ended `SIGNOFF PASS` with 30 checks: setup slack +0.665 ns, hold slack +0.075 ns and power 46.65 mW, against release 1.5's +0.513 ns, +0.092 ns and 47.25 mW. It is not yet released: it has not been built and signed off from a clean checkout, and no `--release` run has been made. Its open items are listed below.
+
+## Rebuilding the released layouts
+
+| Release | Commit | Command | Result |
+|---|---|---|---|
+| 1.4 | d22ad8c | `make signoff` in a clean checkout | release 1.4's layout (final DEF SHA-256 `dbec3657...`), its whole sign-off and own checks (run `rel14b`: `SIGNOFF PASS`) |
+| 1.5 | 1270104 | `make signoff` in a clean checkout, then `signoff run signoff/pebble_trk_eco.toml --release` | release 1.4's layout and the ECO on it (final DEF SHA-256 `648dd7c3...`), the whole sign-off and own checks of both; the release run gives release 1.5's verdict (run `release-1.5b`: `SIGNOFF PASS`) |
+
+The mutant bar of any of these runs can read 25 of 30 when the sign-off's
+proof of mutant 0 runs over its processor-time limit (below).
 
 ## Targets and results
 
-Release 1.5 figures come from the ECO layout built in the working tree at
-commit 738697b, signed off there with `--record` as run `eco-w2` (all checks
-but `mutants`, see the open items), and from the own checks on it (run
-`checks-eco2`); the clean build `rel15` gave the same ECO DEF, byte for byte, and the same figures (its `record` check: 23 of 23). Release 1.4 figures come from the layout of
-commit 46b1d16, built in the working tree as run `r14` and signed off there
-with `--record` (commit 7cb9df5 holds the record), and rebuilt from clean
-checkouts of commits daad787 and d22ad8c as runs `rel14` and `rel14b` with the
-same figures (their two final DEFs are equal, byte for byte, and equal to the
-one rebuilt in this working tree). Runs are described in `runs/`
-(`runs/signoff_release.rst` for the releases).
+Release 1.5's figures come from its sign-off run `eco-w2` and the release run
+`release-1.5b` (the same figures) and its own checks (`checks-eco2`).
+Release 2.0's figures come from the layout of run `t5` in the working tree:
+and the ECO round on it: the whole sign-off run `r20-w4` (working tree at commit d651a8c, with `--record`) and the own checks of run `checks-w4`. Runs
+are described in `runs/`.
 
-| Target | Limit | Release 1.4 (run `r14`) | Release 1.5 (run `eco-w2`) | Source |
+| Target | Limit | Release 1.5 (run `eco-w2`) | Release 2.0 so far (runs `r20-w4`, `checks-w4`) | Source |
 |---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 220 ps setup uncertainty | 7.30 ns; at least 5% of it (+0.365 ns) | setup slack +0.513 ns (`func`, `mbist`), +16.0 ns (`shift`) | +0.513 ns (`func`, `mbist`), +16.0 ns (`shift`); the new paths +5.36 ns | sign-off `slack`, `goals` |
-| Hold at all three corners, 50 ps uncertainty | 0 ns; no thinner than release 1.3's +0.063 ns | +0.092 ns (fast), +0.142 (typical), +0.193 (slow) | +0.092 ns (fast), +0.142 (typical), +0.193 (slow); the new paths +0.319 ns (fast) | sign-off `slack`, `goals` |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 220 ps setup uncertainty | 7.30 ns; at least 5% of it (+0.365 ns) | +0.513 ns (`func`, `mbist`), +16.0 ns (`shift`) | +0.665 ns (`func`, `mbist`), +16.7 ns (`shift`) | sign-off `slack`, `goals` |
+| Hold at all three corners, 50 ps uncertainty | 0 ns; at least +0.063 ns at fast | +0.092 ns (fast), +0.142 (typical), +0.193 (slow) | +0.075 ns (fast), +0.132 (typical), +0.231 (slow) | sign-off `slack`, `goals` |
 | Ring clock 20 MHz asynchronous, scan shift 25 MHz | met | 60 of 60 slack items pass | 60 of 60 slack items pass | sign-off `slack`, `crossings` |
-| West input 3.3 ns, east output 3.65 ns, ring 20 ns | at mean clock arrival | held by the SDC; port registers within 0.111 ns | held by the SDC; port registers within 0.110 ns | sign-off `sdc`, `clocks` |
-| Clock tree of `clk` and `ring_clk` | derived in the specification, within 20% | `clk` 1,205 buffers (1,120 derived), 10 to 17 stages, 1.84 to 2.68 ns at slow; `ring_clk` 35 buffers (32), 4 to 5 stages; 30 of 30 targets | unchanged (frozen): the same figures, 30 of 30 targets | `check-clock-tree`, sign-off `frozen` |
+| Clock tree of `clk` and `ring_clk` | derived in the specification, within 20% | `clk` 1,205 buffers (1,120 derived), 10 to 17 stages; `ring_clk` 35 buffers, 4 to 5 stages; 30 of 30 targets | `clk` 1,201 buffers, 11 to 20 stages, 2.17 to 3.09 ns at slow; `ring_clk` 37 buffers, 4 to 5 stages; 30 of 30 targets (the longest `clk` path within 20% of 17) | `check-clock-tree` |
 | Latency, last window-row read to record | 12 cycles | 10 cycles | 10 cycles | bench `full_load`, RTL assertion |
 | Cycles per pass | 8 | 8 | 8 | bench `full_load` |
-| Outline about twice as wide as tall | 1.85 to 2.15 | core 2,679.36 x 1,360.80 um (1.969) | the same (frozen) | sign-off `placement`, `frozen` |
-| Utilization, cells and macros over the core | 52% | 52.2% | 52.2% | sign-off `placement` |
-| Global-route overflow before detailed routing | none | none (0 tracks) | none: the ECO's incremental routing ends with 0 router violations | global-route log of the run |
-| Cells moved and removed by the ECO | 0, apart from listed exceptions | | 0 moved, 0 resized, 1 removed (the tie cell left without a load, listed), 16 added, 28 nets rerouted | sign-off `frozen` |
-| Scan connections | derived in the specification (Scan) | mean 20.2 to 25.0 um a connection on the `clk` chains (26.0 on the ring chain), 158 mm in all, longest 584 um; at most 60 | the same chains (983 x 6, 980, 156 flops), 157.8 mm | `check-scan`, `check-scan-hops` |
-| Static drop at full load (2% at 1.25 times) | 1.6% per rail | 1.14% (13.7 mV, `VSS`), 1.12% (13.4 mV, `VDD`) | 1.14% (13.7 mV, `VSS`), 1.12% (13.4 mV, `VDD`) | sign-off `ir` |
-| Sign-off power, full-load tracking window | release 1.4 no higher than 51.42 mW; release 1.5 at most 47.72 mW (1% over release 1.4) | 47.25 mW (clock 11.09, leakage 0.047) | 47.25 mW (47.251; clock 11.09, leakage 0.047) | sign-off `power`, `goals` |
-| Standard-cell full-load power, whole frames | at most 25.07 mW | 22.519 mW | 22.520 mW | `check-power` (typical corner, estimate) |
-| Standard-cell quarter-load power | at most 40% of full; at most 37% and 8.57 mW | 36.6% (8.237 mW) | 36.6% (8.238 mW) | `check-power` (typical corner, estimate) |
-| Standard-cell idle power | at most 15% of full; at most 1.131 mW | 4.1% (0.930 mW) | 4.1% (0.930 mW) | `check-power` (typical corner, estimate) |
-| Flops behind clock gates | at least 90% | 98.7% (6,943 of 7,034) | 98.7% (6,943 of 7,034) | `check-gating` |
-| Macro enables in idle | none | 0 cycles | 0 cycles | `check-enables` |
-| Macro enable-cycles, quarter to full | at most 55% | 48.4% (3,176 of 6,556) | 48.4% | `check-enables` |
+| Outline about twice as wide as tall | 1.85 to 2.15 | core 2,679.36 x 1,360.80 um (1.969) | the same | sign-off `placement` |
+| Utilization, cells and macros over the core | 52% | 52.2% | 52.4% with the spares, 52.2% without | sign-off `placement`, `check-spares` |
+| Spare cells | by the plan, about 1% of the standard-cell area | none | 45 clusters, 630 cells, 8,736 um2 (1.0%); every logic cell within 400 um of each kind (largest 349.4 um); none moved after global placement | `check-spares`, `flow-check` |
+| Global-route overflow before detailed routing | none | none | 4 tracks on 4 gcell edges beside one strap's via stacks (open, below); detailed routing clean | global-route log of run `t5` |
+| Scan connections | derived in the specification (Scan) | 157.8 mm, mean 20.2 to 25.0 um a connection | 156.1 mm, mean 19.5 to 24.6 um a connection (33.9 on the ring chain); no spare flop on a chain | `check-scan`, `check-scan-hops` |
+| Static drop at full load (2% at 1.25 times) | 1.6% per rail | 1.14% (13.7 mV, `VSS`), 1.12% (13.4 mV, `VDD`) | 1.16% (14.0 mV, `VDD`), 1.04% (12.5 mV, `VSS`) | sign-off `ir` |
+| Sign-off power, full-load tracking window | at most 47.72 mW | 47.25 mW (clock 11.09, leakage 0.047) | 46.65 mW (clock 10.57, leakage 0.047) | sign-off `power`, `goals` |
+| Standard-cell full-load power, whole frames | at most 25.07 mW | 22.520 mW | 22.318 mW | `check-power` (typical corner, estimate) |
+| Standard-cell quarter-load power | at most 37% of full and 8.57 mW | 36.6% (8.238 mW) | 36.9% (8.232 mW) | `check-power` (typical corner, estimate) |
+| Standard-cell idle power | at most 1.131 mW | 0.930 mW | 0.957 mW | `check-power` (typical corner, estimate) |
+| Flops behind clock gates | at least 90% | 98.7% (6,943 of 7,034) | 98.7% (6,943 of 7,034; the 45 spare flops, clock tied, left out) | `check-gating` |
+| Macro enables in idle; enable-cycles, quarter to full | none; at most 55% | 0 cycles; 48.4% | 0 cycles; 48.4% | `check-enables` |
 | MBIST on the routed netlist | done at the 2,582nd edge, every macro's fault found | 13 of 13 runs pass | 13 of 13 runs pass | `check-mbist-netlist` (zero delay) |
-| Control outputs known after reset, routed netlist | none unknown | pass (run `rel15`) | pass | `check-xprop-layout` |
-| Mutant 0 changes no output (stands in for the sign-off's proof) | every port equal at every edge of the 12 bench runs | 948,659 samples equal (run `rel15`) | 978,432 samples equal | `check-mutant-trace` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | pass | pass | `check-tm2` |
-| DRC and LVS | clean | 0 markers (main deck), LVS pass | 0 markers (main deck), LVS pass | sign-off `drc`, `lvs` |
-| Extra DRC rules and density | clean | 0 markers in 862 rules; Activ 35.15% | 0 markers in 862 rules; Activ 35.16%, GatPoly 25.54%, Metal1 to Metal5 38.0% to 47.1% (run `eco-drc`) | extra DRC runs (about 66 minutes) |
-| Cells | about 31,000 | 37,606 after synthesis | 37,604 after synthesis of the patched RTL (the ECO's netlist is release 1.4's with 16 buffers more and one tie cell less) | synthesis log, sign-off `size` |
+| Control outputs known after reset, routed netlist | none unknown | pass | pass | `check-xprop-layout` |
+| Mutant 0 changes no output (stands in for the sign-off's proof) | every port equal at every edge of the 12 bench runs | 978,432 samples equal | 998,118 samples equal | `check-mutant-trace` |
+| DRC, LVS, antennas, electrical | clean | 0 markers (main deck), LVS pass | 0 markers (main deck), LVS pass, antennas and electrical pass after the ECO round | sign-off `drc`, `lvs`, `antenna`, `electrical` |
+| Extra DRC rules and density | clean; Activ at least 35% | 0 markers in 862 rules; Activ 35.16% | before the ECO round (run `drc-extra20`, layout `t5`): Activ 35.19%; the rule parts were still running at this writing | extra DRC run |
+| Cells | about 31,000 | 37,604 after synthesis | 37,604 after synthesis (50,647 placed with repair, clock and spare cells) | synthesis log, sign-off `size` |
 | Coverage | 90% of lines and branches | 99.4% and 98.2% | 99.4% and 98.2% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (25 in runs `rel15` and `release-1.4c`, mutant 0's proof stopped) | 26 of 30 and 19 of 20 in the release run `release-1.5b`; 25 of 30 in runs `eco-w2`, `rel15` and `eco-w3`; pending (`tool:`) | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 in the release run `release-1.5b` | 26 of 30 and 19 of 20 in run `r20-w4` (mutant 0 proved); 25 of 30 in run `r20-w3`; pending (`tool:`) | sign-off `mutants` |
 
-Power of the full-load tracking window at the typical corner is 47.25 mW by
-the sign-off's `power` check in both releases, of which 11.09 mW is the clock
-network and 0.047 mW leakage; the ECO's buffers switch only when a frame
-starts. The project's split by workload, unit and phase is in `runs/power.rst`.
-The full-load drop maps of the sign-off runs are
-`doc/pebble_trk_eco_ir_full_load.png` (release 1.5, run `eco-w2`) and
-`doc/pebble_trk_ir_full_load.png` (release 1.4, run `rel15`).
-
-Release 1.5 changes, against release 1.4:
-
-- Bits [21:14] of every record hold the frame's effective displacement
-  (specification, Records, Displacement field). Bits [23:22] stay zero, and
-  nothing else at the ports changes.
-- The ECO stage feeds the record register's existing bits [21:14] from the
-  predictor's displacement register, each through a buffer beside the source
-  and one halfway along the 1.2 mm route, placed in runs of fill cells; the
-  tie cell that held six of the bits low goes. Clock tree, scan chains,
-  pins and every other cell stay as they were, which the sign-off's `frozen`
-  check holds against release 1.4's final DEF.
-- The patched testbench also checks `out_data` in every cycle (the last
-  record held between records, zero after a core reset), and its `edges` and
-  `resets` runs give the field values that set each bit apart. Three planted
-  faults in the field each fail it.
-- The own checks run on both layouts, now with the four-state check on the
-  routed netlist too (`check-xprop-layout`).
-
-Release 1.4 recovered power at quarter load against release 1.3 (quarter
-load 8.237 against 9.525 mW of standard cells, full load 22.52 against
-25.07 mW, sign-off power 47.25 against 51.42 mW); its changes are listed in
-`runs/power.rst` (Release 1.4) and `runs/signoff_release.rst`.
-
-The kit's extra DRC rules and density rules, which the sign-off leaves out
-above 10,000 cells, were run on the release 1.3 layout (run `g2`, 69
-minutes), on the release 1.4 layout (run `rel14`, 66 minutes: 862 rules and
-every density rule, no marker outside the SRAMs' black boxes, Activ 35.15%
-against 35%) and on the release 1.5 layout (run `eco-drc`, 96 minutes with other runs beside it: the same, Activ 35.16%). Inside the
-black boxes the well rules' 1,548 NW.b1 markers of earlier releases stand as
-before (`runs/signoff_release.rst`).
+The full-load drop map of run `r20-w4` is `doc/pebble_trk_ir_full_load.png`
+(`make doc/pebble_trk_ir_full_load.png IR_SIGNOFF_RUN=build/signoff/r20_w4`).
+The power split by workload, unit and phase of earlier releases is in
+`runs/power.rst`; release 2.0's clock-tree change for power is in
+`runs/release20.rst`.
 
 ## Open items
+
+Release 2.0:
+
+- **Release 2.0 is not signed off yet.** The working tree's whole sign-off of the layout after the ECO round (run `r20-w4`) ended `SIGNOFF PASS`, and the own checks pass 14 of 14 (run `checks-w4`), but `make signoff` has not yet been made from a clean checkout of this commit, and no `--release` run has been made; until then release 1.5 stays the release.
+- **Global-route overflow of 4 tracks** on 4 gcell edges of one column at x = 1,030 to 1,037 um, y = 756 to 828 um, where the via stacks under a TopMetal1 strap leave 21 horizontal tracks and the window's cells sit densest east of the bank column. Three trials (placement density 0.37, a Metal3 reserve of 0.30, both) brought it from 6 to 1 track; keeping the tree builder off `sg13g2_buf_16` for power (run `t5`) moved it back to 4. Detailed routing ends clean on every trial (`runs/release20.rst`, Layout trials).
+- **The `clk` tree's longest path is 20 stages** and its latest register insertion 3.09 ns at the slow corner, against the derived 17 stages and 2.8 ns (within the check's 20%, so `check-clock-tree` passes). Release 1.4 had 17 stages and 2.68 ns.
+- **Review of the spare cells** (`doc/design_review.rst`, R9-1 to R9-8): seven cases are open, all on how a later metal-only fix uses the spares: clock leaves of the record register are full at 8 loads (R9-1), a spare flop far from the predictor's gate costs hold (R9-2), release 1.5's fix would take six clusters (R9-3), the ECO round may add diodes and refill (R9-4), the own checks do not yet allow for a used spare (R9-5, R9-6), and the spares are FIRM rather than FIXED (R9-8).
+- **Not yet made for release 2.0:** the kit's extra DRC and density rules on the layout after the ECO round (the run on the layout before the round is `drc-extra20`, with Activ at 35.19%, and its rule parts had not all ended at this writing). The hand-off views were written and read back (`runs/handoff.rst`).
+- **Weakest figures of release 1.4 revisited.** Setup margin is +0.665 ns (release 1.4 and 1.5: +0.513 ns); the drop hot rows and the repair buffers on the lanes' operand rows were not studied on the new layout.
+
+Carried over:
 
 - **The mutant bar, in both configurations (pending, `tool:`).** The sign-off draws 30 mutants over all modules and replaces one that a proof shows to change no output. Mutant 0 (`pass <= cur_last_pass` held at 1 in the window unit's select load) is such a mutant. Its proof runs under a processor-time limit of 20 s that the sign-off fixes on the prover's command line, and it needs 15 to 24 s of processor time on this machine with nothing else running and 18 to 26 s beside a whole sign-off run. It is stopped, with an empty log, in about a third of quiet runs and in most loaded ones, and the bar then reads 25 of 30 against 26 (`runs/mutants.rst`, Mutant 0's proof). No test can catch a mutant that changes no output, and no core count keeps the proof inside its limit. `make check-mutant-trace` stands in: every output port at every clock edge of the twelve bench runs is equal on the RTL and on the mutated copy. That comparison covers the bench's stimulus only.
 - **The `frozen` check counts 28 rerouted nets, the DEFs show 27.** The ECO destroyed the wires of 25 nets; the DEFs also differ in the removed tie cell's net and in one net that the router moved aside beside a new buffer (`runs/release15_eco.rst`). What the check counts as the 28th was not found.
 - **Hold on `in_data` has little margin at the chip.** With the chip's registers at the block's mean clock arrival and no driver, the hand-off views meet hold on `in_data` by 0.027 ns at the slow corner; the sign-off's +0.227 ns includes its assumed `sg13g2_buf_4` driver. The integration notes state what the chip must provide (`doc/integration.rst`, Timing budgets; `runs/handoff.rst`).
-- **Pins moved between releases 1.1 and 1.2.** Before release 1.2 the pin placer ran again after global placement, so the ingest's RTL change moved 93 of the 127 signal pins (north and east, by up to 38 um; `doc/integration.rst`). The pins are frozen since release 1.2 (`flow/pins_frozen.tcl`, generated by `flow/freeze_pins.py`); releases 1.4 and 1.5 keep them.
-- **The tree builder's balancing.** The `ring_clk` count now repeats within its band (33 to 37 buffers on the layouts of this release), because the part above its gates is rebuilt alone. The `clk` tree still varies between placements of the same netlist (1,146 to 1,276 buffers on the trials of release 1.4) and the longest path (17 stages) is at the derived limit (`runs/clock_tree.rst`).
-- **Setup margin fell** from +0.748 ns to +0.513 ns with the hold and capacitance repairs after global routing; it stays over the release goal of 0.365 ns (`runs/timing_closure.rst`).
+- **Pins moved between releases 1.1 and 1.2.** Before release 1.2 the pin placer ran again after global placement, so the ingest's RTL change moved 93 of the 127 signal pins (north and east, by up to 38 um; `doc/integration.rst`). The pins are frozen since release 1.2 (`flow/pins_frozen.tcl`, generated by `flow/freeze_pins.py`); releases 1.4, 1.5 and 2.0 keep them (`check-pins`).
+- **The tree builder's balancing.** The `clk` tree varies between placements of the same netlist (1,146 to 1,276 buffers on the trials of release 1.4, 1,181 to 1,885 on those of release 2.0, where the spare clusters' positions also moved it; `runs/clock_tree.rst`, `runs/release20.rst`).
 - **Repair buffers on the lanes' operand rows** draw 1.76 mW at full load, mostly the wire that they drive from the window buffer's registers to the lanes; no change of placement or RTL that was tried removes that wire (`runs/power.rst`).
 - **The isolation of the ingest control's reads holds the logic, not the wires.** Synthesis merges the isolating AND into the control's first gates, which lie near the predictor and the ring, so the captured word's wires still run there on every ingest cycle. Keeping the isolation as cells beside the delay registers drew more on its trial layout (run e17).
 - **Drop hot rows.** The worst drop of both rails still lies along the south edge of the lanes' regions (`VSS` 13.64 mV at 990 um from the die's bottom, `VDD` 13.36 mV at 986 um), where clock and repair buffers that the regions keep out crowd the first free rows (`doc/integration.rst`). It is within its limit and was not reduced.
-- **Cell count.** 37,606 cells after synthesis against the planned 31,000. `LANES` is 8, the setting nearest the plan; the window unit is twice its budget (`runs/synth_lanes.rst`).
+- **Cell count.** 37,604 cells after synthesis of release 2.0's RTL (37,606 for release 1.4's) against the planned 31,000. `LANES` is 8, the setting nearest the plan; the window unit is twice its budget (`runs/synth_lanes.rst`).
 - **Mutants left.** Over the release 1.4 RTL and the patched RTL alike, four of the draw over all modules survive: two lost resets (the request synchronizer's second stage and a table collar's `bist_loaded`), which no port shows since both flops are clocked while their reset is held (`runs/mutants.rst`), a constant bit of the pass row table that only a predicted column above the largest track column would reach, and MBIST mode held at 1 in a bank pair gate's request, which keeps that gate open and changes power only; the RTL assertion on idle pairs catches it in RTL simulation, but the mutant runs leave assertions out. The bar of 26 of 30 is met with 26. The draw also holds mutant 0, which no run catches and which the sign-off replaces only when its proof ends inside its processor-time limit (above).
 - **Drop share left to the chip.** The specification's 1.6% at full load is the whole 2% at 1.25 times, so at 1.25 times the block's worst rail leaves the chip grid the rest (`doc/integration.rst`).
 - **MBIST on the routed netlist runs without delays** (zero-delay cell models, `-nospecify`); its timing rests on the sign-off's `mbist` mode (`runs/mbist_netlist.rst`).
@@ -161,8 +128,7 @@ The test command, which CI runs on a clean checkout, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, then the lock, design and bench checks of release 1.5's patched copy,
-the flow through detailed placement, a placement and constraint
+checks, the flow through detailed placement, a placement and constraint
 sanity check, equivalence of the placed netlist with the RTL, the early
 sign-off on the placed layout and the floorplan and scan-order check; on a
 clean checkout of commit c5accd2 it passed 6 of 6 steps in 383 s, with the mutant bar
@@ -170,21 +136,16 @@ of release 1.4's configuration open under its `tool:` row (mutant 0 unproved aga
 
 | Target | Result |
 |---|---|
-| `make flow-final` | release 1.4, synthesis to GDS under `build/flow` (about 5 minutes on 8 cores) |
-| `make check-release-def` | release 1.4's rebuilt final DEF against its released digest |
-| `make eco-source` | the patched copy of the RTL, model, cases generator and testbench, and its cases, under `build/eco` |
-| `make eco-synth` | synthesis of the patched RTL, the reference of the ECO's equivalence |
-| `make flow-record-eco` | release 1.5: the ECO stage on release 1.4's routed database, its final DEF and GDS (flow variant `record`) |
-| `make checks CHECKS_STAGE=eco` | the project's own checks on the release 1.5 layout |
-| `make handoff-latency` | each Liberty view read back again with the chip's registers at the block's mean clock arrival (`HANDOFF=build/handoff14` for release 1.4's views) |
+| `make flow-final` | synthesis to GDS under `build/flow` (about 5 minutes on 8 cores) |
+| `make handoff-latency` | each Liberty view read back again with the chip's registers at the block's mean clock arrival |
 | `make flow-eco` | an ECO round on the routed database; `ECO_TRIAL_SDC=tests/cases/eco_trial/NAME.sdc` plants misses for a trial round |
 | `make checks CHECKS_STAGE=final` | the project's own checks on the final layout |
 | `make check-wells CHECKS_STAGE=final` | the kit's well rules on the flow's GDS with the SRAMs whole (about 20 minutes) |
-| `make signoff` | both layouts from a clean checkout, the release 1.4 DEF check, and the whole sign-off and the own checks of each |
-| `make handoff` | release 1.5's GDS, LEF, Liberty and SPEF at three corners, netlist and the SDC of each mode, in `build/handoff`; release 1.4's with `HANDOFF_ODB` and `HANDOFF_GDS` set to its layout (`doc/integration.rst`) |
+| `make signoff` | the layout from a clean checkout, its whole sign-off and the own checks |
+| `make handoff` | the GDS, LEF, Liberty and SPEF at three corners, netlist and the SDC of each mode, in `build/handoff`, each view read back (`doc/integration.rst`) |
 | `make cases` | the testbench's stimulus and expected results, from the reference model |
-| `signoff run signoff/pebble_trk_drc_extra.toml --only drc --out build/drc_extra` | the kit's extra and density DRC rules on the release 1.4 layout |
-| `signoff run signoff/pebble_trk_eco_drc_extra.toml --only drc --out build/drc_extra_eco` | the same on the release 1.5 layout |
+| `signoff run signoff/pebble_trk_drc_extra.toml --only drc --out build/drc_extra` | the kit's extra and density DRC rules on the layout |
+| `make check-spares` | the spare cells against their plan (also part of `make checks` and `make flow-check`) |
 
 The sign-off command `signoff` is a required tool; only its `SIGNOFF PASS`
 counts as signed off. The tools that synthesize, place and route, simulate and
@@ -197,13 +158,12 @@ committed.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file (release 1.4) |
-| `eco/` | release 1.5's RTL, model and test changes, as a patch |
+| `rtl/` | SystemVerilog, one module per file (release 2.0) |
 | `tb/`, `model/`, `tests/` | testbench, reference model, case generator and cases |
 | `constraints/` | SDC for the modes `func`, `shift` and `mbist`, the flow's SDC and the hand-off views' SDC |
-| `flow/` | floorplan, macro, pin, region, grid, scan, clock-gate, routing and ECO scripts, the frozen pin table, the metal fill rules and the clock-tree targets |
+| `flow/` | floorplan, macro, pin, region, grid, scan, clock-gate, spare-cell, routing and ECO scripts, the frozen pin table, the metal fill rules and the clock-tree targets |
 | `scripts/` | the project's own checks, pictures and the CI sanity checks |
-| `signoff/` | the sign-off configurations of both releases, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations, the locked limits (release 1.5's ECO limits kept for release 2.1) and the pending list |
 | `doc/` | specification, interface, integration notes, review table, verification, pictures |
 | `runs/` | run table and records |
 | `tools/` | everything that names the tools |
