@@ -55,9 +55,10 @@ proof of mutant 0 runs over its processor-time limit (below).
 
 Release 1.5's figures come from its sign-off run `eco-w2` and the release run
 `release-1.5b` (the same figures) and its own checks (`checks-eco2`).
-Release 2.0's figures come from the layout of run `t5` in the working tree:
-and the ECO round on it: the whole sign-off run `r20-w4` (working tree at commit d651a8c, with `--record`) and the own checks of run `checks-w4`. Runs
-are described in `runs/`.
+Release 2.0's figures come from the layout of run `t5` with the ECO round on
+it, in the working tree at commit d651a8c: the whole sign-off run `r20-w4`
+(with `--record`) and the own checks of run `checks-w4`. Runs are described
+in `runs/`.
 
 | Target | Limit | Release 1.5 (run `eco-w2`) | Release 2.0 so far (runs `r20-w4`, `checks-w4`) | Source |
 |---|---|---|---|---|
@@ -114,7 +115,7 @@ Carried over:
 - **The tree builder's balancing.** The `clk` tree varies between placements of the same netlist (1,146 to 1,276 buffers on the trials of release 1.4, 1,181 to 1,885 on those of release 2.0, where the spare clusters' positions also moved it; `runs/clock_tree.rst`, `runs/release20.rst`).
 - **Repair buffers on the lanes' operand rows** draw 1.76 mW at full load, mostly the wire that they drive from the window buffer's registers to the lanes; no change of placement or RTL that was tried removes that wire (`runs/power.rst`).
 - **The isolation of the ingest control's reads holds the logic, not the wires.** Synthesis merges the isolating AND into the control's first gates, which lie near the predictor and the ring, so the captured word's wires still run there on every ingest cycle. Keeping the isolation as cells beside the delay registers drew more on its trial layout (run e17).
-- **Drop hot rows.** The worst drop of both rails still lies along the south edge of the lanes' regions (`VSS` 13.64 mV at 990 um from the die's bottom, `VDD` 13.36 mV at 986 um), where clock and repair buffers that the regions keep out crowd the first free rows (`doc/integration.rst`). It is within its limit and was not reduced.
+- **Drop hot rows.** The worst drop of both rails still lies along the south edge of the lanes' regions (release 2.0: `VDD` 13.97 mV at 986 um from the die's bottom, `VSS` 12.47 mV at 990 um), where clock and repair buffers that the regions keep out crowd the first free rows (`doc/integration.rst`). It is within its limit and was not reduced.
 - **Cell count.** 37,604 cells after synthesis of release 2.0's RTL (37,606 for release 1.4's) against the planned 31,000. `LANES` is 8, the setting nearest the plan; the window unit is twice its budget (`runs/synth_lanes.rst`).
 - **Mutants left.** Over the release 1.4 RTL and the patched RTL alike, four of the draw over all modules survive: two lost resets (the request synchronizer's second stage and a table collar's `bist_loaded`), which no port shows since both flops are clocked while their reset is held (`runs/mutants.rst`), a constant bit of the pass row table that only a predicted column above the largest track column would reach, and MBIST mode held at 1 in a bank pair gate's request, which keeps that gate open and changes power only; the RTL assertion on idle pairs catches it in RTL simulation, but the mutant runs leave assertions out. The bar of 26 of 30 is met with 26. The draw also holds mutant 0, which no run catches and which the sign-off replaces only when its proof ends inside its processor-time limit (above).
 - **Drop share left to the chip.** The specification's 1.6% at full load is the whole 2% at 1.25 times, so at 1.25 times the block's worst rail leaves the chip grid the rest (`doc/integration.rst`).
