@@ -246,11 +246,13 @@ Extra DRC rules and density
 
 The kit's extra DRC rules and density were started on the layout before the
 ECO round (run ``drc-extra20`` on ``t5``, ``signoff run
-signoff/pebble_trk_drc_extra.toml --only drc -D flow=build/flow_t5``). Its
-density part ended with Activ at 35.19% against the 35% minimum (release 1.5:
-35.16%); the rule parts had not all ended when this record was written, so
-their markers are not given here, and the run on the layout after the round
-was not made.
+signoff/pebble_trk_drc_extra.toml --only drc -D flow=build/flow_t5``). It
+ended PASS after 4,075 s: 862 rules and every density rule, 0 markers
+outside the SRAMs' black boxes. Density by layer: Activ 35.19% against the
+35% minimum (release 1.5: 35.16%), GatPoly 25.51%, Metal1 to Metal5 40.87%,
+38.91%, 37.40%, 42.60% and 47.53%, TopMetal1 and TopMetal2 37.79% and
+38.27%. The run on the layout after the round, which adds two buffers and
+resizes 14 cells, was not made.
 
 Open items
 ----------

@@ -849,7 +849,7 @@ buffers.
      - release20.rst, handoff.rst
    * - drc-extra20
      - t5 layout, before the ECO round
-     - extra DRC rules and density: Activ 35.19%; rule parts not all ended at this writing
+     - extra DRC rules and density: PASS, 862 rules, 0 markers outside the SRAMs; Activ 35.19%; 4,075 s
      - n/a
      - n/a
      - n/a

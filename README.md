@@ -84,7 +84,7 @@ in `runs/`.
 | Control outputs known after reset, routed netlist | none unknown | pass | pass | `check-xprop-layout` |
 | Mutant 0 changes no output (stands in for the sign-off's proof) | every port equal at every edge of the 12 bench runs | 978,432 samples equal | 998,118 samples equal | `check-mutant-trace` |
 | DRC, LVS, antennas, electrical | clean | 0 markers (main deck), LVS pass | 0 markers (main deck), LVS pass, antennas and electrical pass after the ECO round | sign-off `drc`, `lvs`, `antenna`, `electrical` |
-| Extra DRC rules and density | clean; Activ at least 35% | 0 markers in 862 rules; Activ 35.16% | before the ECO round (run `drc-extra20`, layout `t5`): Activ 35.19%; the rule parts were still running at this writing | extra DRC run |
+| Extra DRC rules and density | clean; Activ at least 35% | 0 markers in 862 rules; Activ 35.16% | before the ECO round (run `drc-extra20`, layout `t5`): 0 markers in 862 rules; Activ 35.19%, GatPoly 25.51%, Metal1 to Metal5 37.4% to 47.5% | extra DRC run |
 | Cells | about 31,000 | 37,604 after synthesis | 37,604 after synthesis (50,647 placed with repair, clock and spare cells) | synthesis log, sign-off `size` |
 | Coverage | 90% of lines and branches | 99.4% and 98.2% | 99.4% and 98.2% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 in the release run `release-1.5b` | 26 of 30 and 19 of 20 in run `r20-w4` (mutant 0 proved); 25 of 30 in run `r20-w3`; pending (`tool:`) | sign-off `mutants` |
@@ -103,7 +103,7 @@ Release 2.0:
 - **Global-route overflow of 4 tracks** on 4 gcell edges of one column at x = 1,030 to 1,037 um, y = 756 to 828 um, where the via stacks under a TopMetal1 strap leave 21 horizontal tracks and the window's cells sit densest east of the bank column. Three trials (placement density 0.37, a Metal3 reserve of 0.30, both) brought it from 6 to 1 track; keeping the tree builder off `sg13g2_buf_16` for power (run `t5`) moved it back to 4. Detailed routing ends clean on every trial (`runs/release20.rst`, Layout trials).
 - **The `clk` tree's longest path is 20 stages** and its latest register insertion 3.09 ns at the slow corner, against the derived 17 stages and 2.8 ns (within the check's 20%, so `check-clock-tree` passes). Release 1.4 had 17 stages and 2.68 ns.
 - **Review of the spare cells** (`doc/design_review.rst`, R9-1 to R9-8): seven cases are open, all on how a later metal-only fix uses the spares: clock leaves of the record register are full at 8 loads (R9-1), a spare flop far from the predictor's gate costs hold (R9-2), release 1.5's fix would take six clusters (R9-3), the ECO round may add diodes and refill (R9-4), the own checks do not yet allow for a used spare (R9-5, R9-6), and the spares are FIRM rather than FIXED (R9-8).
-- **Not yet made for release 2.0:** the kit's extra DRC and density rules on the layout after the ECO round (the run on the layout before the round is `drc-extra20`, with Activ at 35.19%, and its rule parts had not all ended at this writing). The hand-off views were written and read back (`runs/handoff.rst`).
+- **Not yet made for release 2.0:** the kit's extra DRC and density rules on the layout after the ECO round (the run on the layout before the round, `drc-extra20`, passed with 0 markers and Activ at 35.19%). The hand-off views were written and read back (`runs/handoff.rst`).
 - **Weakest figures of release 1.4 revisited.** Setup margin is +0.665 ns (release 1.4 and 1.5: +0.513 ns); the drop hot rows and the repair buffers on the lanes' operand rows were not studied on the new layout.
 
 Carried over:
@@ -131,9 +131,9 @@ The test command, which CI runs on a clean checkout, is
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through detailed placement, a placement and constraint
 sanity check, equivalence of the placed netlist with the RTL, the early
-sign-off on the placed layout and the floorplan and scan-order check; on a
-clean checkout of commit c5accd2 it passed 6 of 6 steps in 383 s, with the mutant bar
-of release 1.4's configuration open under its `tool:` row (mutant 0 unproved again). Other targets:
+sign-off on the placed layout and the floorplan, spare-cell and scan-order
+check; on a clean checkout of commit d27f02c it passed 6 of 6 steps in 278 s,
+with the mutant bar met (mutant 0 proved in that run). Other targets:
 
 | Target | Result |
 |---|---|
