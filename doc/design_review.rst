@@ -511,7 +511,7 @@ are named by their ``+test`` argument.
        against 2.733 ns). The reset nets of record bits 14 and 21
        (``net65834`` and ``net65881``) also hold 8 loads.
      - major
-     - Open. The use procedure picks the clock, reset and scan-enable connections
+     - Done in the specification's use procedure (Spare cells). The use procedure picks the clock, reset and scan-enable connections
        by fanout. It takes a leaf of the same gate with fewer than 8 loads.
        Failing that, it takes the branch net above the leaves, with the
        arrival difference timed. Another option is a spare ``buf_4`` from the
@@ -533,7 +533,7 @@ are named by their ``+test`` argument.
        0.078 ns. Setup slack of the paths launched from those bits falls
        from 2.151 to 1.956 ns.
      - minor
-     - Open. A used flop far from its gate gets its clock through a spare buffer
+     - Done in the specification's use procedure (Spare cells). A used flop far from its gate gets its clock through a spare buffer
        beside the flop, or the gate's net is split with a spare buffer.
        Either way, the change is timed at both corners against the block's
        goals before routing.

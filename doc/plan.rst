@@ -986,9 +986,14 @@ constant output.
 A fix uses a spare as follows. The spare and its tie net lose dont_touch, the
 inputs that the fix needs are disconnected from the tie net and connected to
 the fix's nets, and the output is connected to its load. Unused inputs of a
-used cell stay tied. A used flop also takes its register's clock net and the
-core reset, and stays off the scan chains, so the fix lists it as an unscanned
-flop. The changed nets are then routed incrementally, with every cell in
+used cell stay tied. A used flop takes its clock from a leaf of its
+register's gate that has fewer than 8 loads, or from a spare ``buf_4`` of its
+cluster added as a new leaf on the branch above, since the leaves are built
+to the fanout limit of 8. Its reset and scan enable likewise come from nets
+with room, it stays off the scan chains, and the fix lists it as an
+unscanned flop. Every fix is timed at the slow and fast corners against the
+block's goals before it is routed, because a flop far from its gate can cost
+its neighbours hold. The changed nets are then routed incrementally, with every cell in
 place, so that only the metal and via masks change.
 
 The project's floorplan check holds the placed and final layouts to this plan:
