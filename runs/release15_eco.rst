@@ -110,8 +110,9 @@ simulation passes on the ECO netlist with them.
    [INFO FLW-0962] record ECO: before, worst setup slack 0.363 ns, worst hold slack 0.064 ns
    [INFO FLW-0968] record ECO: 16 cells added, 1 removed, 25 nets rerouted
    [INFO FLW-0962] record ECO: after, worst setup slack 0.363 ns, worst hold slack 0.064 ns
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO ANT-0002] Found 0 net violations.
+
+The detailed router then reported 0 violations and the antenna check 0 net
+violations (the router's lines are in the layout-log excerpt under ``tools/``).
 
 The stage takes about 70 s on 8 cores. The first build named each buffer's
 output net as the buffer, which Verilog does not allow, so sign-off's netlist

@@ -182,11 +182,12 @@ estimate after global routing, and that estimate put this net under 51 fF.
 The ECO round on the routed database (``flow/eco.tcl``, ``make flow-eco``)
 already extracts the wires as sign-off does and scales them for each corner;
 it now also repairs capacitance on those wires. On the ``t5`` layout it
-found two nets over, inserted two buffers, resized 14 cells and rerouted 32
-nets, with every other cell in place::
+found two nets over capacitance and 14 over slew, inserted two buffers,
+resized 14 cells and rerouted 32 nets, with every other cell in place, and
+ended with a worst setup slack of 0.504 ns and a worst hold slack of 0.058 ns
+by the flow's own timing (the round's log lines are in the ECO excerpt under
+``tools/``)::
 
-   [INFO RSZ-0036] Found 2 capacitance violations.
-   [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
    [INFO FLW-0950] ECO: 16 cells new, resized or moved, 0 removed, 32 nets rerouted
    [INFO FLW-0957] ECO: worst setup slack 0.504 ns, worst hold slack 0.058 ns
 

@@ -209,13 +209,14 @@ because the scan stitch ordered each chain by position along the rows across
 all rows at once, so that neighbours on a chain lay 330 um apart on the
 median (Scan order run record). With the order fixed (run s1), the global
 router's demand fell from 978,300 to 628,975 track units and its wire length
-from 8,298 to 5,593 mm, and global routing ends with no overflow::
-
-   [INFO GRT-0096] Final congestion report:
-   Total          2682120        628975           23.45%             0 /  0 /  0
+from 8,298 to 5,593 mm, and global routing ends with no overflow: its final
+congestion report gives 2,682,120 resources, a demand of 628,975 (23.45%) and
+0 overflow (the report's total line is in the layout-log excerpt under
+``tools/``).
 
 The incremental routes of the repairs that follow left one gcell edge one
-track over its adjusted capacity, with free tracks on it (GRT-9010), beside
+track over its adjusted capacity, with free tracks on it (a warning of the
+global router's), beside
 the south-east corner of ``u_tmpl0``, and the last of them rerouted it and
 stored no congestion marker (run s4, the same on s1). Detailed routing ends
 with no violation.
