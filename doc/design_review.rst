@@ -610,10 +610,15 @@ are named by their ``+test`` argument.
        flop on a scan chain []" without tracing any chain. That is a pass
        where nothing was checked.
      - minor
-     - Open. On the routed layout the line says that the chains are not traced
-       there, and it is not counted as a pass. The tied ``SCD`` and ``SCE``
-       pins, which the tie-net line covers, are what hold there.
-     - ``check-spares`` output on the final layout
+     - Done. On the routed layout the line now says that the chains are not
+       traced there and holds each spare flop's own pins: ``SCD`` and
+       ``SCE`` on its cluster's tie-low net and its outputs open (45 of 45
+       on release 2.0's layout after the ECO round). On the placed layout
+       it names the number of chained flops traced. The bad case
+       ``spares_bad``, checked as a routed layout, fails the line on its
+       spare flop whose ``SCD`` is on ``scan_in[0]``.
+     - ``check-spares`` output on the final layout; ``flow-check-spares-bad``
+
    * - R9-7
      - ``check-clock-tree`` fails on rel20: ``ring_clk`` ``stages_min`` is 5
        against 4 (tolerance 20%), so the check reports CLOCK TREE FAIL. It
@@ -626,16 +631,24 @@ are named by their ``+test`` argument.
        with its figure.
      - ``check-clock-tree`` on rel20
    * - R9-8
-     - The flow warns RSZ-9918 nine times a build, in the resize,
-       clock-tree and global-route stages, each time for 45 constant
-       outputs of the spare ties. A logic tie net that the repair left
-       overloaded would only raise the count to 46, with no new message. The
-       plan also says that the spares are fixed, but the placement script
-       sets FIRM, which the DEF writes as FIXED. The floorplan check
-       therefore cannot tell the two apart, and a later script that resets
-       locked cells to PLACED would free the spares.
+     - The flow's repair stages warn nine times a build, in the resize,
+       clock-tree and global-route stages, each time that 45 constant
+       outputs of the spare ties hold too many pins and were left so. A
+       logic tie net that the repair left overloaded would only raise the
+       count to 46, with no new message. The plan also says that the spares
+       are fixed, but the placement script sets FIRM, which the DEF writes
+       as FIXED. The floorplan check therefore cannot tell the two apart,
+       and a later script that resets locked cells to PLACED would free the
+       spares.
      - minor
-     - Open. A flow check compares RSZ-9918's count with the number of spare ties
-       and fails when it is higher. The spares are set FIXED, as the plan
-       says.
-     - ``flow-check`` on rel20 and on a bad log with 46
+     - Done. The floorplan check holds every tie net of the logic to the
+       fanout limit of 8 on the placed and the routed layout, from the DEF
+       rather than from the warning's count (2,519 logic tie cells, none
+       over, on release 2.0's layouts); the bad case ``spares_bad`` holds a
+       tie-high net with 10 loads and fails the line. FIRM is kept: the
+       database has no status named FIXED (setting it is refused), a DEF's
+       FIXED is read back as FIRM, and LOCKED is also written as FIXED, so
+       FIRM is the fixed status that survives every DEF hand-over between
+       stages. The specification says so (Spare cells).
+     - ``flow-check`` and ``check-spares`` on release 2.0;
+       ``flow-check-spares-bad``

@@ -999,6 +999,17 @@ place, so that only the metal and via masks change.
 The project's floorplan check holds the placed and final layouts to this plan:
 45 clusters of this mix, every spare fixed, every input on its cluster's tie
 net, every output open, no spare flop on a chain, and the two distances above.
+On the placed layout the chains are traced from ``scan_in`` to ``scan_out``
+and no spare flop may be on one. On the routed layout, whose scan paths pass
+repair buffers that the trace does not follow, the check says that the chains
+are not traced there and holds each spare flop's own pins instead: scan input
+and scan enable on its cluster's tie net and its output open. Because the
+spares' tie nets hold more loads than the fanout limit, the timer's count of
+overloaded constant nets includes them, so the check also holds every tie net
+of the logic to the fanout limit of 8. The database's fixed status for the
+spares is FIRM, which the DEF writes as FIXED and reads back as FIRM. The
+database has no status named FIXED, and its LOCKED status is also written as
+FIXED and read back as FIRM, so FIRM is the status that a DEF keeps.
 
 Power grid
 ----------

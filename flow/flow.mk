@@ -216,7 +216,11 @@ SCAN_HOP_LIMIT := 60
 
 # the faults that tests/cases/spares_bad holds, as the check names them
 SPARE_FAULTS := "spare clusters:" "spare cells:" "spare clusters hold" "spare cells fixed" "every spare input" \
-  "spare outputs open" "tie-low nets" "no spare flop" "spare reach: every logic cell" "spare reach: 95% of"
+  "spare outputs open" "tie-low nets" "no spare flop" "logic tie nets" "spare reach: every logic cell" \
+  "spare reach: 95% of"
+# and those that the check of a routed layout reports on it
+SPARE_FAULTS_ROUTED := "every spare input" "spare outputs open" "no spare flop on a scan chain: chains not traced" \
+  "logic tie nets"
 
 flow-check: $(DEFS)/3_5_place_dp.def
 	python3 scripts/check_floorplan.py --def $< --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -239,6 +243,13 @@ flow-check-spares-bad:
 	  > $(FLOW_BUILD)/bad/spares.txt
 	for fault in $(SPARE_FAULTS); do \
 	  grep -q "^FAIL $$fault" $(FLOW_BUILD)/bad/spares.txt || { echo "no fault reported: $$fault"; exit 1; }; \
+	done
+	! python3 scripts/check_floorplan.py --def tests/cases/spares_bad/placed.def --spares-only \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
+	  --settings tests/cases/floorplan_bad/config.mk --outline tests/cases/floorplan_bad/outline.mk \
+	  > $(FLOW_BUILD)/bad/spares_routed.txt
+	for fault in $(SPARE_FAULTS_ROUTED); do \
+	  grep -q "^FAIL $$fault" $(FLOW_BUILD)/bad/spares_routed.txt || { echo "no fault reported on a routed layout: $$fault"; exit 1; }; \
 	done
 	@echo "floorplan check failed on every spare fault of the bad case, as it must"
 

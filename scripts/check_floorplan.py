@@ -32,6 +32,9 @@ SPARE_REACH_CONTROL = 200.0
 SPARE_SHARE_CONTROL = 95.0
 CONTROL_UNITS = ("u_predict", "u_dedup", "u_match", "u_out", "u_table", "u_ring", "u_clkctl", "u_mbist")
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)")
+TIE_CELL = re.compile(r"sg13g2_tie(lo|hi)$")
+# the Liberty fanout limit, which the sign-off's electrical check applies to switching nets
+TIE_FANOUT = 8
 
 
 def read_settings(paths):
@@ -177,8 +180,38 @@ def check_spares(components, sizes, outputs, inputs, pin_net, nets, chained, che
     check(not untied, f"every spare input on its cluster's tie-low net ({len(untied)} not) {untied[:4]}")
     check(not driven, f"spare outputs open ({len(driven)} connected) {driven[:4]}")
     check(not foreign, f"tie-low nets of the spares hold nothing else ({len(foreign)} other pins) {foreign[:4]}")
-    stitched = sorted(chained & set(spares))
-    check(not stitched, f"no spare flop on a scan chain {stitched[:4]}")
+    flops = sorted(kinds["flop"] for kinds in clusters.values() if "flop" in kinds)
+    if chained is None:
+        # a routed layout, whose chains are not traced: a flop is off every chain when its scan
+        # input and enable are on its cluster's tie-low net and its outputs are open
+        low_of = {name: pin_net.get((kinds.get("tie"), "L_LO")) for kinds in clusters.values()
+                  for name in kinds.values()}
+        stitched = [name for name in flops
+                    if any(low_of[name] is None or pin_net.get((name, pin)) != low_of[name] for pin in ("SCD", "SCE"))
+                    or any((name, pin) in pin_net for pin in outputs.get(components[name][0], ()))]
+        check(bool(flops) and not stitched, f"no spare flop on a scan chain: chains not traced on a routed layout;"
+              f" {len(flops)} spare flops with SCD and SCE on their tie-low net and outputs open"
+              f" ({len(stitched)} not) {stitched[:4]}")
+    else:
+        stitched = sorted(chained & set(spares))
+        check(bool(flops) and not stitched, f"no spare flop on a scan chain: {len(flops)} spare flops,"
+              f" {len(chained)} chained flops traced ({len(stitched)} spares on a chain) {stitched[:4]}")
+
+    # The spares' tie nets hold a cluster's inputs, above the fanout limit, so the timer's
+    # count of overloaded constant nets includes them; the logic's tie nets are held here.
+    overloaded = []
+    ties = 0
+    for name, (master, _) in components.items():
+        if name.startswith("spare_") or not TIE_CELL.match(master):
+            continue
+        ties += 1
+        for pin in outputs.get(master, ()):
+            net = pin_net.get((name, pin))
+            loads = len([term for term in nets.get(net, []) if term != (name, pin)]) if net else 0
+            if loads > TIE_FANOUT:
+                overloaded.append(f"{name}/{pin} ({loads})")
+    check(not overloaded, f"logic tie nets within the fanout limit of {TIE_FANOUT} ({ties} logic tie cells,"
+          f" {len(overloaded)} over) {overloaded[:4]}")
 
     logic = [(name, location, master) for name, (master, location) in components.items()
              if location and master in sizes and not master.startswith("RM_") and not PHYSICAL.match(master)
@@ -282,10 +315,10 @@ def main():
           f" {100 * (cell_area - spare_area + macro_area) / (core_width * core_height):.2f}% without spares)")
 
     # A routed layout's scan paths pass repair buffers and inverter pairs that the chain trace
-    # does not follow, so there the spare flops are held off the chains by their tied inputs.
+    # does not follow, so there the spare flops are held off the chains by their own pins.
     if args.spares_only:
         pin_net = {(inst, pin): net for net, terms in design["nets"].items() for inst, pin in terms}
-        spare_checks(args, settings, components, sizes, outputs, inputs, pin_net, design["nets"], set(), check, failures)
+        spare_checks(args, settings, components, sizes, outputs, inputs, pin_net, design["nets"], None, check, failures)
         return report(notes, failures)
 
     def macro(pattern):
