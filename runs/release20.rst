@@ -255,6 +255,78 @@ outside the SRAMs' black boxes. Density by layer: Activ 35.19% against the
 38.27%. The run on the layout after the round, which adds two buffers and
 resizes 14 cells, was not made.
 
+Drop hot rows and the operand rows' repair buffers
+--------------------------------------------------
+
+Both figures were measured on release 2.0's layout after the ECO round, with
+the instance power tables of the own checks' run ``checks-w4`` (whole frames
+of each workload, and the full-load tracking window that the drop uses) and
+the ECO round's netlist. ``scripts/repair_power.py`` sums the repair buffers
+(the top-level cells that the layout's repairs insert) and follows the buffer
+trees from the 320 operand-row registers (``u_window.sel_rows``) through
+repair buffers and inverters; ``scripts/row_power.py`` sums each row's cells
+over a stretch of x. Both stop with a failure on an input that gives nothing
+to count (a register pattern that matches nothing, a stretch with no cell),
+and were seen to do so.
+
+.. list-table:: Repair buffers at the top level, release 2.0 (mW, run ``checks-w4``)
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Quarter load
+     - Full load
+     - Full load, tracking window
+     - Release 1.4 (``r14``), quarter and full
+   * - all repair buffers
+     - 11,430
+     - 1.448
+     - 4.029
+     - 8.078
+     - 1.494 and 4.046
+   * - on the lanes' operand rows
+     - 914
+     - 0.427
+     - 1.715
+     - 3.973
+     - 0.438 and 1.762
+   * - the rest
+     - 10,516
+     - 1.021
+     - 2.315
+     - 4.106
+     -
+
+The buffers' own internal power on the operand rows is 0.262 mW at full load,
+so, as in release 1.4, most of the 1.715 mW is the wire that they drive from
+the window buffer's registers to the lanes. The new layout lowered it by
+0.047 mW and did not change its cause.
+
+The worst drop of both rails lies on the same rows as in release 1.4: ``VDD``
+at ``input7231`` (1,852, 986) um and ``VSS`` at ``clkbuf_leaf_0__2459_``
+(1,974, 990) um, in run ``r20-w4``. Over x = 1,400 to 2,100 um, the rows at
+982.80, 986.58 and 990.36 um draw 0.685, 0.894 and 0.659 mW in the full-load
+tracking window, against at most 0.313 mW for every other row from 941 to
+1,028 um; 1.679 mW of the three rows' 2.238 mW is repair buffers, and
+1.498 mW of that is the operand rows' trees (345 of the 723 buffers there).
+The rows are the first free rows south of the lanes' placement regions, which
+admit only the lanes' own cells, so the trees that repair the operand rows'
+broadcast to the lanes are legalized there. The hot rows and the operand
+rows' repair power are therefore one cause. The drop is within its limit
+(1.16% against 1.6%) and neither figure was reduced; a change would have to
+move the operand rows' broadcast: a register stage at the lanes, which
+release 1.4's record reasoned about and did not build, or room for the
+trees' buffers inside the regions, which was not tried.
+
+Commands (build of the release layout, own checks in ``build/checks/final``)::
+
+   python3 scripts/repair_power.py --netlist build/flow/final/pebble_trk_eco.v \
+     --instances full=build/checks/final/power/full.tsv --instances quarter=build/checks/final/power/quarter.tsv \
+     --instances full_track=build/checks/final/power/full_track.tsv --group 'operand_rows=^u_window\.sel_rows\['
+   python3 scripts/row_power.py --def build/flow/def/7_eco.def \
+     --instances build/checks/final/power/full_track.tsv --x0 1400 --x1 2100 --y0 940 --y1 1030
+   python3 scripts/repair_power.py ... --instances full_track=... --def build/flow/def/7_eco.def --box 1400,982,2100,994
+
 Open items
 ----------
 
@@ -271,4 +343,5 @@ Open items
 * The kit's extra DRC rules and density were run on the layout before the
   ECO round (``t5``), not yet on the layout after it.
 * The drop hot rows and the repair buffers on the lanes' operand rows, weak
-  figures of release 1.4, were not studied on the new layout.
+  figures of release 1.4, were measured on the new layout and are one cause
+  (above); neither was reduced.
