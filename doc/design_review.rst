@@ -596,14 +596,22 @@ are named by their ``+test`` argument.
        tests for the tied clock. "The fix lists it as an unscanned flop"
        names no list and no check, and the requirements ask for full scan.
      - minor
-     - Open. Used spares are listed in the flow's settings, or renamed when used.
-       The checks hold unused spares to the plan and count used ones as
-       logic. A used flop is stitched into its nearest chain in the same
-       metal change (R9-1 gives a scan-enable net with room), and the chain
-       lengths of the scan shift simulation are updated. Otherwise the chain
-       check reports it as a listed exception, found by its live clock.
-     - ``check-spares`` and ``flow-check`` with a bad case holding one used
-       spare, ``check-scan`` on the ECO netlist
+     - Done for the floorplan check. A fix lists its used spares in the
+       flow's settings (``SPARE_USED``); the check holds the unused ones to
+       the plan and the used ones as logic (a spare of the layout, an input
+       off the tie net, an output on a net; a used flop clocked and stitched,
+       and counted by the chain trace and the scan-enable count). The use
+       procedure now stitches a used flop into its nearest chain in the same
+       metal change instead of listing it as unscanned. The bad case
+       ``spares_used`` lists one spare used as a fix would, two left tied
+       and one unknown: the three faults fail and the used buffer's output
+       passes. Open for release 2.1: the scan shift simulation takes its
+       chain lengths from the scan stitch's report, which a fix that
+       stitches a spare flop must update; no fix uses a spare yet, so this
+       was not tried.
+     - ``check-spares`` and ``flow-check`` with a bad case holding used
+       spares (``flow-check-spares-bad``)
+
    * - R9-6
      - On the routed layout, ``check-spares`` runs with ``--spares-only``
        and passes an empty set of chains. It then prints "pass no spare

@@ -990,11 +990,13 @@ used cell stay tied. A used flop takes its clock from a leaf of its
 register's gate that has fewer than 8 loads, or from a spare ``buf_4`` of its
 cluster added as a new leaf on the branch above, since the leaves are built
 to the fanout limit of 8. Its reset and scan enable likewise come from nets
-with room, it stays off the scan chains, and the fix lists it as an
-unscanned flop. Every fix is timed at the slow and fast corners against the
-block's goals before it is routed, because a flop far from its gate can cost
-its neighbours hold. The changed nets are then routed incrementally, with every cell in
-place, so that only the metal and via masks change.
+with room, and it is stitched into its nearest chain in the same metal
+change, so that the requirements' full scan holds. The fix lists every spare
+that it uses in the flow's settings (``SPARE_USED``, empty in release 2.0).
+Every fix is timed at the slow and fast corners against the block's goals
+before it is routed, because a flop far from its gate can cost its
+neighbours hold. The changed nets are then routed incrementally, with every
+cell in place, so that only the metal and via masks change.
 
 The project's floorplan check holds the placed and final layouts to this plan:
 45 clusters of this mix, every spare fixed, every input on its cluster's tie
@@ -1006,10 +1008,19 @@ are not traced there and holds each spare flop's own pins instead: scan input
 and scan enable on its cluster's tie net and its output open. Because the
 spares' tie nets hold more loads than the fanout limit, the timer's count of
 overloaded constant nets includes them, so the check also holds every tie net
-of the logic to the fanout limit of 8. The database's fixed status for the
-spares is FIRM, which the DEF writes as FIXED and reads back as FIRM. The
-database has no status named FIXED, and its LOCKED status is also written as
-FIXED and read back as FIRM, so FIRM is the status that a DEF keeps.
+of the logic to the fanout limit of 8.
+
+A spare listed as used is held as logic. It must be a spare of the layout,
+have an input off its tie net and an output on a net, and stay fixed where
+it was placed; a used flop must have its clock, scan input and scan enable
+off the tie net, and the chain trace counts it as a scan flop. The check does
+not tell a used cell's unused inputs from its used ones, so that they stay
+tied rests on the use procedure and the fix's own netlist check.
+
+The database's fixed status for the spares is FIRM, which the DEF writes as
+FIXED and reads back as FIRM. The database has no status named FIXED, and
+its LOCKED status is also written as FIXED and read back as FIRM, so FIRM is
+the status that a DEF keeps.
 
 Power grid
 ----------

@@ -221,6 +221,8 @@ SPARE_FAULTS := "spare clusters:" "spare cells:" "spare clusters hold" "spare ce
 # and those that the check of a routed layout reports on it
 SPARE_FAULTS_ROUTED := "every spare input" "spare outputs open" "no spare flop on a scan chain: chains not traced" \
   "logic tie nets"
+# and those of the used spares that tests/cases/spares_used lists on the same layout
+SPARE_FAULTS_USED := "used spares listed" "used spares connected" "used spare flops clocked"
 
 flow-check: $(DEFS)/3_5_place_dp.def
 	python3 scripts/check_floorplan.py --def $< --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -251,6 +253,14 @@ flow-check-spares-bad:
 	for fault in $(SPARE_FAULTS_ROUTED); do \
 	  grep -q "^FAIL $$fault" $(FLOW_BUILD)/bad/spares_routed.txt || { echo "no fault reported on a routed layout: $$fault"; exit 1; }; \
 	done
+	! python3 scripts/check_floorplan.py --def tests/cases/spares_bad/placed.def --spares-only \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
+	  --settings tests/cases/floorplan_bad/config.mk --settings tests/cases/spares_used/config.mk \
+	  --outline tests/cases/floorplan_bad/outline.mk > $(FLOW_BUILD)/bad/spares_used.txt
+	for fault in $(SPARE_FAULTS_USED); do \
+	  grep -q "^FAIL $$fault" $(FLOW_BUILD)/bad/spares_used.txt || { echo "no fault reported with used spares: $$fault"; exit 1; }; \
+	done
+	grep -q "^pass spare outputs open" $(FLOW_BUILD)/bad/spares_used.txt || { echo "a listed used spare counted as a fault"; exit 1; }
 	@echo "floorplan check failed on every spare fault of the bad case, as it must"
 
 flow-clean:

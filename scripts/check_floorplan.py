@@ -134,7 +134,7 @@ def box(location, size, orient):
     return [x, y, x + width, y + height]
 
 
-def check_spares(components, sizes, outputs, inputs, pin_net, nets, chained, check, failures):
+def check_spares(components, sizes, outputs, inputs, pin_net, nets, chained, used, check, failures):
     clusters = {}
     misnamed = []
     for name, (master, location) in components.items():
@@ -163,12 +163,27 @@ def check_spares(components, sizes, outputs, inputs, pin_net, nets, chained, che
     loose = [name for name, (master, location) in spares.items() if location is None or location[3] != "FIXED"]
     check(not loose, f"spare cells fixed ({len(loose)} not fixed) {sorted(loose)[:4]}")
 
-    untied, driven, foreign = [], [], []
+    # A spare that a metal-only fix uses is listed in the flow's settings (SPARE_USED): it is
+    # held as logic, connected, with its unused inputs still tied, and a used flop is clocked
+    # and stitched into a chain.
+    unknown = sorted(used - set(spares))
+    check(not unknown, f"used spares listed in the flow settings are spare cells of the plan ({len(used)} listed,"
+          f" {len(unknown)} unknown) {unknown[:4]}")
+    unused_flop = []
+    untied, driven, foreign, idle, unstitched = [], [], [], [], []
     for cluster, kinds in clusters.items():
         tie = kinds.get("tie")
         low = pin_net.get((tie, "L_LO")) if tie else None
         for kind, name in kinds.items():
             master = components[name][0]
+            if name in used:
+                live_in = [pin for pin in inputs.get(master, ()) if pin_net.get((name, pin)) not in (None, low)]
+                live_out = [pin for pin in outputs.get(master, ()) if (name, pin) in pin_net]
+                if not live_in or not live_out:
+                    idle.append(name)
+                if kind == "flop" and any(pin not in live_in for pin in ("CLK", "SCD", "SCE")):
+                    unstitched.append(name)
+                continue
             for pin in inputs.get(master, ()):
                 if low is None or pin_net.get((name, pin)) != low:
                     untied.append(f"{name}/{pin}")
@@ -179,8 +194,13 @@ def check_spares(components, sizes, outputs, inputs, pin_net, nets, chained, che
                         if inst == "PIN" or not inst.startswith(f"spare_{cluster}_")]
     check(not untied, f"every spare input on its cluster's tie-low net ({len(untied)} not) {untied[:4]}")
     check(not driven, f"spare outputs open ({len(driven)} connected) {driven[:4]}")
+    if used:
+        check(not idle, f"used spares connected: an input off the tie net and an output on a net"
+              f" ({len(used)} used, {len(idle)} not) {sorted(idle)[:4]}")
+        check(not unstitched, f"used spare flops clocked and stitched: CLK, SCD and SCE off the tie net"
+              f" ({len(unstitched)} not) {sorted(unstitched)[:4]}")
     check(not foreign, f"tie-low nets of the spares hold nothing else ({len(foreign)} other pins) {foreign[:4]}")
-    flops = sorted(kinds["flop"] for kinds in clusters.values() if "flop" in kinds)
+    flops = sorted(kinds["flop"] for kinds in clusters.values() if "flop" in kinds and kinds["flop"] not in used)
     if chained is None:
         # a routed layout, whose chains are not traced: a flop is off every chain when its scan
         # input and enable are on its cluster's tie-low net and its outputs are open
@@ -193,7 +213,7 @@ def check_spares(components, sizes, outputs, inputs, pin_net, nets, chained, che
               f" {len(flops)} spare flops with SCD and SCE on their tie-low net and outputs open"
               f" ({len(stitched)} not) {stitched[:4]}")
     else:
-        stitched = sorted(chained & set(spares))
+        stitched = sorted(chained & (set(spares) - used))
         check(bool(flops) and not stitched, f"no spare flop on a scan chain: {len(flops)} spare flops,"
               f" {len(chained)} chained flops traced ({len(stitched)} spares on a chain) {stitched[:4]}")
 
@@ -248,10 +268,14 @@ def check_spares(components, sizes, outputs, inputs, pin_net, nets, chained, che
           f" of each kind ({control_share[0]:.1f} um for {control_share[1]})")
 
 
+def spares_used(settings):
+    return set(settings.get("SPARE_USED", "").split())
+
+
 def spare_checks(args, settings, components, sizes, outputs, inputs, pin_net, nets, chained, check, failures):
     check(settings.get("SPARE_CLUSTERS") == str(SPARE_CLUSTERS),
           f"flow settings plan {settings.get('SPARE_CLUSTERS')} spare clusters, the specification {SPARE_CLUSTERS}")
-    check_spares(components, sizes, outputs, inputs, pin_net, nets, chained, check, failures)
+    check_spares(components, sizes, outputs, inputs, pin_net, nets, chained, spares_used(settings), check, failures)
     if args.spares_from:
         earlier = {name: value for name, value in read_def(args.spares_from)["components"].items()
                    if name.startswith("spare_")}
@@ -479,9 +503,10 @@ def main():
                     found.append((inst, pin))
         return found
 
-    # spare flops are tied off and never stitched (Spare cells), so a chain may not hold them
+    # unused spare flops are tied off and never stitched (Spare cells), so a chain may not hold
+    # them; a used one is a scan flop like any other
     any_scan = {name for name, (master, _) in components.items() if master.startswith("sg13g2_sdf")}
-    scan_flops = {name for name in any_scan if not name.startswith("spare_")}
+    scan_flops = {name for name in any_scan if not name.startswith("spare_") or name in spares_used(settings)}
     plain = [name for name, (master, _) in components.items()
              if re.match(r"sg13g2_df", master)]
     check(not plain, f"every flop is a scan flop ({len(plain)} plain)")
@@ -527,7 +552,7 @@ def main():
     check(scan_flops <= chained and scan_flops, f"every scan flop is on a chain ({len(scan_flops - chained)} left off)")
 
     enable = [inst for net, terms in design["nets"].items() for inst, pin in terms
-              if pin == "SCE" and not inst.startswith("spare_")]
+              if pin == "SCE" and (not inst.startswith("spare_") or inst in spares_used(settings))]
     check(len(enable) >= len(scan_flops), f"scan enable reaches every scan flop ({len(enable)} SCE pins connected)")
 
     spare_checks(args, settings, components, sizes, outputs, inputs, pin_net, design["nets"], chained, check, failures)
