@@ -334,7 +334,9 @@ Open items
   no ``--release`` run has been made on this layout yet.
 * Global-route overflow of 4 tracks in the strap column at x = 1,035 um (run
   ``t5``), after three trials that brought it to 1 track before the tree's
-  buffer list was changed for power. Detailed routing is clean.
+  buffer list was changed for power. Detailed routing is clean. The miss
+  stands in ``signoff/pending`` as a row of the project's own
+  (``flow:global_route_overflow``), which names no check of the sign-off.
 * The ``clk`` tree's longest path has 20 stages and its latest register
   insertion is 3.09 ns at the slow corner, within the check's 20% of the
   derived 17 stages and 2.8 ns.

@@ -100,7 +100,7 @@ The power split by workload, unit and phase of earlier releases is in
 Release 2.0:
 
 - **Release 2.0 is not signed off yet.** The working tree's whole sign-off of the layout after the ECO round (run `r20-w4`) ended `SIGNOFF PASS`, and the own checks pass 14 of 14 (run `checks-w4`), but `make signoff` has not yet been made from a clean checkout of this commit, and no `--release` run has been made; until then release 1.5 stays the release.
-- **Global-route overflow of 4 tracks** on 4 gcell edges of one column at x = 1,030 to 1,037 um, y = 756 to 828 um, where the via stacks under a TopMetal1 strap leave 21 horizontal tracks and the window's cells sit densest east of the bank column. Three trials (placement density 0.37, a Metal3 reserve of 0.30, both) brought it from 6 to 1 track; keeping the tree builder off `sg13g2_buf_16` for power (run `t5`) moved it back to 4. Detailed routing ends clean on every trial (`runs/release20.rst`, Layout trials).
+- **Global-route overflow of 4 tracks** on 4 gcell edges of one column at x = 1,030 to 1,037 um, y = 756 to 828 um, where the via stacks under a TopMetal1 strap leave 21 horizontal tracks and the window's cells sit densest east of the bank column. Three trials (placement density 0.37, a Metal3 reserve of 0.30, both) brought it from 6 to 1 track; keeping the tree builder off `sg13g2_buf_16` for power (run `t5`) moved it back to 4. Detailed routing ends clean on every trial (`runs/release20.rst`, Layout trials). The miss stands in `signoff/pending` as a row of the project's own (`flow:global_route_overflow`), which names no check of the sign-off.
 - **The `clk` tree's longest path is 20 stages** and its latest register insertion 3.09 ns at the slow corner, against the derived 17 stages and 2.8 ns (within the check's 20%, so `check-clock-tree` passes). Release 1.4 had 17 stages and 2.68 ns.
 - **Review of the spare cells** (`doc/design_review.rst`, R9-1 to R9-8): five cases are open, all on how a later metal-only fix uses the spares: release 1.5's fix would take six clusters (R9-3), the ECO round may add diodes and refill (R9-4), the own checks do not yet allow for a used spare (R9-5, R9-6), and the spares are FIRM rather than FIXED (R9-8). The use procedure in the specification now takes clock leaves, resets and scan enables with room and times each fix at both corners (R9-1, R9-2), and the ring tree meets its stages (R9-7).
 - **Not yet made for release 2.0:** the kit's extra DRC and density rules on the layout after the ECO round (the run on the layout before the round, `drc-extra20`, passed with 0 markers and Activ at 35.19%). The hand-off views were written and read back (`runs/handoff.rst`).
