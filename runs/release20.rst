@@ -252,8 +252,24 @@ ended PASS after 4,075 s: 862 rules and every density rule, 0 markers
 outside the SRAMs' black boxes. Density by layer: Activ 35.19% against the
 35% minimum (release 1.5: 35.16%), GatPoly 25.51%, Metal1 to Metal5 40.87%,
 38.91%, 37.40%, 42.60% and 47.53%, TopMetal1 and TopMetal2 37.79% and
-38.27%. The run on the layout after the round, which adds two buffers and
-resizes 14 cells, was not made.
+38.27%.
+
+The same run on the release layout, after the ECO round (run
+``drc-extra20eco``, ``signoff run signoff/pebble_trk_drc_extra.toml --only
+drc --out build/drc_extra20eco -j 4`` on the build of run ``r20-w4``, final
+DEF SHA-256 ``13aacd12...``, the same as the clean checkouts'), ended PASS
+after 4,124 s: 862 rules and every density rule, 0 markers in the front-end,
+back-end, density and six extra parts, and the 1,548 ``NW.b1`` markers of the
+wells part, which the check does not count: their first points, set against
+the macros' outlines in the final DEF, lie 258 each inside ``u_wbank1`` to
+``u_wbank6``, as in every release. Density by layer: Activ
+35.19% (release 1.5: 35.16%), GatPoly 25.51%, Metal1 to Metal5 40.87%,
+38.91%, 37.38%, 42.60% and 47.54%, TopMetal1 and TopMetal2 37.79% and
+38.27%. The ECO round's two buffers and 14 resized cells moved Metal3 and
+Metal5 by 0.02 and 0.01 points and left Activ where it was. Its last lines::
+
+   PASS  drc          3 of 3 items passed, 4124 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
 
 Drop hot rows and the operand rows' repair buffers
 --------------------------------------------------
@@ -342,8 +358,6 @@ Open items
   derived 17 stages and 2.8 ns.
 * Review cases R9-1 to R9-6 and R9-8 on the use of the spares in a later fix
   (design review).
-* The kit's extra DRC rules and density were run on the layout before the
-  ECO round (``t5``), not yet on the layout after it.
 * The drop hot rows and the repair buffers on the lanes' operand rows, weak
   figures of release 1.4, were measured on the new layout and are one cause
   (above); neither was reduced.

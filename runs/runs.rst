@@ -857,3 +857,23 @@ buffers.
      - n/a
      - n/a
      - release20.rst
+   * - drc-extra20eco
+     - release layout (t5 after the ECO round, final DEF ``13aacd12...``)
+     - extra DRC rules and density: PASS, 862 rules, 0 markers outside the SRAMs; Activ 35.19%; 4,124 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release20.rst
+   * - rel20c (commit 2ae288e)
+     - clean checkout, ``make signoff``
+     - final DEF equal to r20-w4's (``13aacd12...``); SIGNOFF PASS, 30 checks (mutants 26 of 30, record 23 of 23); own checks 14 of 14; exit 0 after 3,071 s
+     - +0.665 (sign-off)
+     - 0
+     - +0.075 (sign-off, fast)
+     - 4
+     - 0
+     - 878,193 (cells, sign-off)
+     - release20.rst, signoff_release.rst
