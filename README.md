@@ -84,7 +84,7 @@ in `runs/`.
 | Control outputs known after reset, routed netlist | none unknown | pass | pass | `check-xprop-layout` |
 | Mutant 0 changes no output (stands in for the sign-off's proof) | every port equal at every edge of the 12 bench runs | 978,432 samples equal | 998,118 samples equal | `check-mutant-trace` |
 | DRC, LVS, antennas, electrical | clean | 0 markers (main deck), LVS pass | 0 markers (main deck), LVS pass, antennas and electrical pass after the ECO round | sign-off `drc`, `lvs`, `antenna`, `electrical` |
-| Extra DRC rules and density | clean; Activ at least 35% | 0 markers in 862 rules; Activ 35.16% | before the ECO round (run `drc-extra20`, layout `t5`): 0 markers in 862 rules; Activ 35.19%, GatPoly 25.51%, Metal1 to Metal5 37.4% to 47.5% | extra DRC run |
+| Extra DRC rules and density | clean; Activ at least 35% | 0 markers in 862 rules; Activ 35.16% | 0 markers in 862 rules on the release layout after the ECO round (run `drc-extra20eco`); Activ 35.19%, GatPoly 25.51%, Metal1 to Metal5 37.4% to 47.5% | extra DRC run |
 | Cells | about 31,000 | 37,604 after synthesis | 37,604 after synthesis (50,647 placed with repair, clock and spare cells) | synthesis log, sign-off `size` |
 | Coverage | 90% of lines and branches | 99.4% and 98.2% | 99.4% and 98.2% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 in the release run `release-1.5b` | 26 of 30 and 19 of 20 in run `r20-w4` (mutant 0 proved); 25 of 30 in run `r20-w3`; pending (`tool:`) | sign-off `mutants` |
@@ -102,9 +102,8 @@ Release 2.0:
 - **Release 2.0 is not signed off yet.** The working tree's whole sign-off of the layout after the ECO round (run `r20-w4`) ended `SIGNOFF PASS`, and the own checks pass 14 of 14 (run `checks-w4`), but `make signoff` has not yet been made from a clean checkout of this commit, and no `--release` run has been made; until then release 1.5 stays the release.
 - **Global-route overflow of 4 tracks** on 4 gcell edges of one column at x = 1,030 to 1,037 um, y = 756 to 828 um, where the via stacks under a TopMetal1 strap leave 21 horizontal tracks and the window's cells sit densest east of the bank column. Three trials (placement density 0.37, a Metal3 reserve of 0.30, both) brought it from 6 to 1 track; keeping the tree builder off `sg13g2_buf_16` for power (run `t5`) moved it back to 4. Detailed routing ends clean on every trial (`runs/release20.rst`, Layout trials). The miss stands in `signoff/pending` as a row of the project's own (`flow:global_route_overflow`), which names no check of the sign-off.
 - **The `clk` tree's longest path is 20 stages** and its latest register insertion 3.09 ns at the slow corner, against the derived 17 stages and 2.8 ns (within the check's 20%, so `check-clock-tree` passes). Release 1.4 had 17 stages and 2.68 ns.
-- **Review of the spare cells** (`doc/design_review.rst`, R9-1 to R9-8): five cases are open, all on how a later metal-only fix uses the spares: release 1.5's fix would take six clusters (R9-3), the ECO round may add diodes and refill (R9-4), the own checks do not yet allow for a used spare (R9-5, R9-6), and the spares are FIRM rather than FIXED (R9-8). The use procedure in the specification now takes clock leaves, resets and scan enables with room and times each fix at both corners (R9-1, R9-2), and the ring tree meets its stages (R9-7).
-- **Not yet made for release 2.0:** the kit's extra DRC and density rules on the layout after the ECO round (the run on the layout before the round, `drc-extra20`, passed with 0 markers and Activ at 35.19%). The hand-off views were written and read back (`runs/handoff.rst`).
-- **Weakest figures of release 1.4 revisited.** Setup margin is +0.665 ns (release 1.4 and 1.5: +0.513 ns); the drop hot rows and the repair buffers on the lanes' operand rows were not studied on the new layout.
+- **Review of the spare cells** (`doc/design_review.rst`, R9-1 to R9-8): two cases are open, both for release 2.1's metal-only fix: release 1.5's eight-bit fix would take every buffer of six clusters, with no buffer left near either end (R9-3), and the ECO round may add diodes and refill, which no ECO configuration yet forbids (R9-4). The scan shift simulation's chain lengths for a stitched spare flop are also left to that fix (R9-5). Answered: the use procedure takes clock leaves, resets and scan enables with room and times each fix at both corners (R9-1, R9-2); the ring tree meets its stages (R9-7); the floorplan check holds used spares as logic, traces nothing it does not claim on the routed layout, and holds the logic's tie nets to the fanout limit (R9-5, R9-6, R9-8); FIRM is the database's fixed status and stays (R9-8).
+- **Weakest figures of release 1.4 revisited.** Setup margin is +0.665 ns (release 1.4 and 1.5: +0.513 ns) and Activ density 35.19% (35.15%). The drop hot rows and the repair buffers on the lanes' operand rows were measured on the new layout and are one cause: the three rows south of the lanes' regions draw 2.24 mW over 700 um, 1.50 mW of it in the operand rows' repair trees, which draw 1.715 mW at full load (release 1.4: 1.762 mW). Neither was reduced (`runs/release20.rst`, Drop hot rows and the operand rows' repair buffers).
 
 Carried over:
 
