@@ -5,8 +5,10 @@ Release 2.0 is a new implementation of the whole block. Release 1.5's record
 displacement field goes into the RTL, and the layout gets spare cells for
 later fixes in the metal layers alone. The outline, floorplan, frozen pin
 placement, power grid, clock plan, modes and constraints are those of
-release 1.4. This record covers the work so far: release 2.0 is not released,
-and its open items are listed at the end.
+release 1.4. Release 2.0 is signed off: the release run ``release-2.0``
+ended SIGNOFF PASS on the layout that a clean checkout built with ``make
+signoff`` (``runs/signoff_release.rst``, Release 2.0). What is still open is
+listed at the end.
 
 RTL and testbench
 -----------------
@@ -343,11 +345,23 @@ Commands (build of the release layout, own checks in ``build/checks/final``)::
      --instances build/checks/final/power/full_track.tsv --x0 1400 --x1 2100 --y0 940 --y1 1030
    python3 scripts/repair_power.py ... --instances full_track=... --def build/flow/def/7_eco.def --box 1400,982,2100,994
 
+Sign-off from clean checkouts and the release run
+-------------------------------------------------
+
+A clean checkout of commit 2ae288e (run ``rel20c``) and one of commit
+aec578e (run ``rel20d``, after the floorplan check's used-spare and tie-net
+lines and the pending row) rebuilt the final DEF of ``r20-w4`` byte for byte
+with ``make signoff``. ``rel20c`` ended SIGNOFF PASS with 30 checks; ``rel20d``
+ended SIGNOFF OPEN on the mutant bar's ``tool:`` row alone, mutant 0's proof
+having been stopped at its processor limit while the extra DRC run shared
+the machine. Both passed every own check, 14 of 14. The release run
+``release-2.0`` (``signoff run signoff/pebble_trk.toml --release -j 8`` on
+the ``rel20d`` build, with nothing beside it) ended SIGNOFF PASS with 31
+checks, mutant 0 proved (``runs/signoff_release.rst``, Release 2.0).
+
 Open items
 ----------
 
-* Release 2.0 is not released: no ``make signoff`` from a clean checkout and
-  no ``--release`` run has been made on this layout yet.
 * Global-route overflow of 4 tracks in the strap column at x = 1,035 um (run
   ``t5``), after three trials that brought it to 1 track before the tree's
   buffer list was changed for power. Detailed routing is clean. The miss
@@ -356,8 +370,8 @@ Open items
 * The ``clk`` tree's longest path has 20 stages and its latest register
   insertion is 3.09 ns at the slow corner, within the check's 20% of the
   derived 17 stages and 2.8 ns.
-* Review cases R9-1 to R9-6 and R9-8 on the use of the spares in a later fix
-  (design review).
+* Review cases R9-3 and R9-4, and the scan shift part of R9-5, on the use
+  of the spares in release 2.1's fix (design review).
 * The drop hot rows and the repair buffers on the lanes' operand rows, weak
   figures of release 1.4, were measured on the new layout and are one cause
   (above); neither was reduced.

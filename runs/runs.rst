@@ -877,3 +877,23 @@ buffers.
      - 0
      - 878,193 (cells, sign-off)
      - release20.rst, signoff_release.rst
+   * - rel20d (commit aec578e)
+     - clean checkout, ``make signoff``
+     - final DEF equal to r20-w4's (``13aacd12...``); SIGNOFF OPEN on ``mutants`` alone (25 of 30, mutant 0's proof stopped, ``tool:`` row); every other check passes; own checks 14 of 14; exit 0 after 2,535 s
+     - +0.665 (sign-off)
+     - 0
+     - +0.075 (sign-off, fast)
+     - 4
+     - 0
+     - 878,193 (cells, sign-off)
+     - signoff_release.rst
+   * - release-2.0 (working tree at 9dc61dd)
+     - the rel20d layout
+     - ``signoff run signoff/pebble_trk.toml --release -j 8``: SIGNOFF PASS, 31 checks (mutants 26 of 30, mutant 0 proved); 1,723 s
+     - +0.665 (sign-off)
+     - 0
+     - +0.075 (sign-off, fast)
+     - 4
+     - 0
+     - 878,193 (cells, sign-off)
+     - signoff_release.rst

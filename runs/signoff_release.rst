@@ -751,3 +751,68 @@ same cause. Release 1.4 keeps its own release run (``release-1.4``, above);
 ``release-1.4c`` repeats it with the same result on every check but the
 mutant bar.
 
+
+Release 2.0
+-----------
+
+Release 2.0 is a new implementation of the whole flow from the RTL with
+release 1.5's change rolled in, with spare cells, signed off with
+``signoff/pebble_trk.toml`` and its release 2.0 goals (Release 2.0 record).
+Its layout is the ECO round's output on the routed database; the working
+tree's sign-off of it (``r20-w4``, with ``--record``) wrote the figures that
+the ``record`` check compares. Two clean checkouts were built with ``make
+signoff``; both rebuilt the final DEF of ``r20-w4`` byte for byte (SHA-256
+``13aacd12c7da9366cf345e89...``). The commits between them add own checks,
+records and a row of the project's own in ``signoff/pending``; none changes
+the flow or its inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+   * - ``rel20c``
+     - ``make signoff`` from a clean checkout of commit 2ae288e, with the
+       extra DRC run ``drc-extra20eco`` beside it
+     - SIGNOFF PASS, 30 checks passing (``goals`` 7 of 7, ``faults`` 3 of 3,
+       ``record`` 23 of 23, ``mutants`` 26 of 30 with mutant 0 proved); own
+       checks 14 of 14; exit status 0 after 3,071 s
+   * - ``rel20d``
+     - ``make signoff`` from a clean checkout of commit aec578e, with the
+       last 18 minutes of ``drc-extra20eco`` beside its first part
+     - SIGNOFF OPEN, 29 checks passing; ``mutants`` 25 of 30, open under
+       its ``tool:`` row alone: mutant 0's proof was stopped at its
+       processor limit; own checks 14 of 14 (the floorplan check with the
+       used-spare and tie-net lines); exit status 0 after 2,535 s
+   * - ``release-2.0``
+     - ``signoff run signoff/pebble_trk.toml --release -j 8 -D
+       flow=build/flow_rel20d`` in the working tree at 9dc61dd (records
+       only since aec578e), on the ``rel20d`` build's layout, with nothing
+       else on the machine
+     - SIGNOFF PASS, 31 checks passing (``lock``, ``goals`` 7 of 7,
+       ``faults`` 3 of 3, ``record`` 23 of 23, ``mutants`` 26 of 30 and 19
+       of 20 included): mutant 0's proof ended and the mutant was replaced;
+       exit status 0 after 1,723 s
+
+``release-2.0`` signs release 2.0 off. The working tree's run compares the
+limits and the locked design description with the locked folder
+(``lock``), which the clean checkouts cannot, and reads the layout that
+``rel20d`` built from its clean checkout. The row of the project's own for
+the global-route overflow (``flow:global_route_overflow``) names no check of
+the sign-off, so the release bars leave it to the README and the record. Its
+figures equal ``r20-w4``'s: setup slack +0.665 ns (slow, ``func`` and
+``mbist``), hold slack +0.075 ns (fast), power 46.65 mW, drop 1.16%,
+utilization 52.41%. The last lines::
+
+   PASS  mutants      2 of 2 items passed, 1430 s
+           note: nothing fails under the pending row pebble_trk:mutants:all in signoff 1.6d: remove the row if its fault is mended
+   PASS  drc          3 of 3 items passed, 1629 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 58 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS pebble_trk: 31 passed; not applicable: frozen, rebuilt, levels
+
+The ``tool:`` row for the mutant bar stays, because the next run may miss
+the same proof for the same cause, as ``rel20d`` did.
