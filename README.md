@@ -10,10 +10,10 @@ the east edge. It is one flat block on IHP SG13G2 with a 137 MHz core clock, a
 20 MHz configuration ring, 12 SRAM macros, full scan, memory BIST and three
 levels of clock gating.
 
-![Release 2.0 routed layout so far (run t5), cells coloured by unit, the spare cells marked in cyan](doc/pebble_trk_layout.png)
+![Release 2.0 routed layout (run t5 after the ECO round, the released layout), cells coloured by unit, the spare cells marked in cyan](doc/pebble_trk_layout.png)
 
-The picture shows the routed layout of release 2.0 as it stands (run `t5`)
-with the routing dimmed: the eight window banks down the west edge, the
+The picture shows the routed layout of release 2.0 (run `t5` after the ECO
+round, as built by `make signoff` in runs `rel20c` and `rel20d`) with the routing dimmed: the eight window banks down the west edge, the
 template macros (north) and track tables (south), the lanes in red in a row
 under the template macros, the rest of the correlation array in orange, the
 window unit in blue, the ingest unit in light blue, the best-match logic in
@@ -23,7 +23,7 @@ bank and table wrappers in brown, the clock and ring control in teal and the
 clock tree in white. The 45 clusters of spare cells are marked in cyan (`make
 doc/pebble_trk_layout.png`).
 
-**Status: release 1.5 is the signed-off release. Release 2.0, which this commit builds, is in progress and not signed off.**
+**Status: release 2.0 is signed off. Its release run `release-2.0` (`signoff run signoff/pebble_trk.toml --release`, working tree at commit 9dc61dd, on the layout that a clean checkout of commit aec578e built with `make signoff`) ended `SIGNOFF PASS` with 31 checks (`runs/signoff_release.rst`, Release 2.0). Releases 1.4 and 1.5 stay signed off by their own release runs. Later commits change documents and records only; what is still open is listed below.**
 
 Release 1.5 adds the frame's effective displacement to bits [21:14] of every
 record (`doc/interface.rst`, Records), made as a functional ECO on the routed
@@ -38,8 +38,13 @@ testbench and cases are release 1.5's, and the layout is a new implementation
 of the whole flow on the same outline, floorplan, frozen pins, power grid and
 clock plan, with 45 clusters of spare cells for later fixes in metal alone
 (specification, Spare cells). The record of the work is `runs/release20.rst`.
-So far the layout of run `t5` meets every power target and the clock-tree
-targets, and its whole sign-off in the working tree (run `r20-w4`) ended `SIGNOFF PASS` with 30 checks: setup slack +0.665 ns, hold slack +0.075 ns and power 46.65 mW, against release 1.5's +0.513 ns, +0.092 ns and 47.25 mW. It is not yet released: it has not been built and signed off from a clean checkout, and no `--release` run has been made. Its open items are listed below.
+The layout of run `t5` with the ECO round meets every power target and the
+clock-tree targets. Its whole sign-off in the working tree (run `r20-w4`) gave
+setup slack +0.665 ns, hold slack +0.075 ns and power 46.65 mW, against release
+1.5's +0.513 ns, +0.092 ns and 47.25 mW. Two clean checkouts rebuilt its final
+DEF byte for byte with `make signoff` and passed every own check (runs `rel20c`,
+`SIGNOFF PASS`, and `rel20d`, `SIGNOFF OPEN` on the mutant bar's `tool:` row
+alone), and the release run on the second's layout ended `SIGNOFF PASS`.
 
 ## Rebuilding the released layouts
 
@@ -47,6 +52,7 @@ targets, and its whole sign-off in the working tree (run `r20-w4`) ended `SIGNOF
 |---|---|---|---|
 | 1.4 | d22ad8c | `make signoff` in a clean checkout | release 1.4's layout (final DEF SHA-256 `dbec3657...`), its whole sign-off and own checks (run `rel14b`: `SIGNOFF PASS`) |
 | 1.5 | 1270104 | `make signoff` in a clean checkout, then `signoff run signoff/pebble_trk_eco.toml --release` | release 1.4's layout and the ECO on it (final DEF SHA-256 `648dd7c3...`), the whole sign-off and own checks of both; the release run gives release 1.5's verdict (run `release-1.5b`: `SIGNOFF PASS`) |
+| 2.0 | aec578e | `make signoff` in a clean checkout, then `signoff run signoff/pebble_trk.toml --release` | release 2.0's layout after the ECO round (final DEF SHA-256 `13aacd12...`), its whole sign-off and own checks (runs `rel20c` and `rel20d`); the release run gives release 2.0's verdict (run `release-2.0`: `SIGNOFF PASS`) |
 
 The mutant bar of any of these runs can read 25 of 30 when the sign-off's
 proof of mutant 0 runs over its processor-time limit (below).
@@ -57,10 +63,12 @@ Release 1.5's figures come from its sign-off run `eco-w2` and the release run
 `release-1.5b` (the same figures) and its own checks (`checks-eco2`).
 Release 2.0's figures come from the layout of run `t5` with the ECO round on
 it, in the working tree at commit d651a8c: the whole sign-off run `r20-w4`
-(with `--record`) and the own checks of run `checks-w4`. Runs are described
-in `runs/`.
+(with `--record`) and the own checks of run `checks-w4`. The clean-checkout
+runs `rel20c` and `rel20d` and the release run `release-2.0` gave the same
+figures (`record` 23 of 23, own checks 14 of 14). Runs are described in
+`runs/`.
 
-| Target | Limit | Release 1.5 (run `eco-w2`) | Release 2.0 so far (runs `r20-w4`, `checks-w4`) | Source |
+| Target | Limit | Release 1.5 (run `eco-w2`) | Release 2.0 (runs `r20-w4`, `checks-w4`; the same in `release-2.0`) | Source |
 |---|---|---|---|---|
 | Core clock, slow corner 1.08 V 125 C, 5% OCV, 220 ps setup uncertainty | 7.30 ns; at least 5% of it (+0.365 ns) | +0.513 ns (`func`, `mbist`), +16.0 ns (`shift`) | +0.665 ns (`func`, `mbist`), +16.7 ns (`shift`) | sign-off `slack`, `goals` |
 | Hold at all three corners, 50 ps uncertainty | 0 ns; at least +0.063 ns at fast | +0.092 ns (fast), +0.142 (typical), +0.193 (slow) | +0.075 ns (fast), +0.132 (typical), +0.231 (slow) | sign-off `slack`, `goals` |
@@ -87,7 +95,7 @@ in `runs/`.
 | Extra DRC rules and density | clean; Activ at least 35% | 0 markers in 862 rules; Activ 35.16% | 0 markers in 862 rules on the release layout after the ECO round (run `drc-extra20eco`); Activ 35.19%, GatPoly 25.51%, Metal1 to Metal5 37.4% to 47.5% | extra DRC run |
 | Cells | about 31,000 | 37,604 after synthesis | 37,604 after synthesis (50,647 placed with repair, clock and spare cells) | synthesis log, sign-off `size` |
 | Coverage | 90% of lines and branches | 99.4% and 98.2% | 99.4% and 98.2% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 in the release run `release-1.5b` | 26 of 30 and 19 of 20 in run `r20-w4` (mutant 0 proved); 25 of 30 in run `r20-w3`; pending (`tool:`) | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 in the release run `release-1.5b` | 26 of 30 and 19 of 20 in the release run `release-2.0` and in `r20-w4` and `rel20c` (mutant 0 proved); 25 of 30 in `r20-w3` and `rel20d`; pending (`tool:`) | sign-off `mutants` |
 
 The full-load drop map of run `r20-w4` is `doc/pebble_trk_ir_full_load.png`
 (`make doc/pebble_trk_ir_full_load.png IR_SIGNOFF_RUN=build/signoff/r20_w4`).
@@ -99,7 +107,6 @@ The power split by workload, unit and phase of earlier releases is in
 
 Release 2.0:
 
-- **Release 2.0 is not signed off yet.** The working tree's whole sign-off of the layout after the ECO round (run `r20-w4`) ended `SIGNOFF PASS`, and the own checks pass 14 of 14 (run `checks-w4`), but `make signoff` has not yet been made from a clean checkout of this commit, and no `--release` run has been made; until then release 1.5 stays the release.
 - **Global-route overflow of 4 tracks** on 4 gcell edges of one column at x = 1,030 to 1,037 um, y = 756 to 828 um, where the via stacks under a TopMetal1 strap leave 21 horizontal tracks and the window's cells sit densest east of the bank column. Three trials (placement density 0.37, a Metal3 reserve of 0.30, both) brought it from 6 to 1 track; keeping the tree builder off `sg13g2_buf_16` for power (run `t5`) moved it back to 4. Detailed routing ends clean on every trial (`runs/release20.rst`, Layout trials). The miss stands in `signoff/pending` as a row of the project's own (`flow:global_route_overflow`), which names no check of the sign-off.
 - **The `clk` tree's longest path is 20 stages** and its latest register insertion 3.09 ns at the slow corner, against the derived 17 stages and 2.8 ns (within the check's 20%, so `check-clock-tree` passes). Release 1.4 had 17 stages and 2.68 ns.
 - **Review of the spare cells** (`doc/design_review.rst`, R9-1 to R9-8): two cases are open, both for release 2.1's metal-only fix: release 1.5's eight-bit fix would take every buffer of six clusters, with no buffer left near either end (R9-3), and the ECO round may add diodes and refill, which no ECO configuration yet forbids (R9-4). The scan shift simulation's chain lengths for a stitched spare flop are also left to that fix (R9-5). Answered: the use procedure takes clock leaves, resets and scan enables with room and times each fix at both corners (R9-1, R9-2); the ring tree meets its stages (R9-7); the floorplan check holds used spares as logic, traces nothing it does not claim on the routed layout, and holds the logic's tie nets to the fanout limit (R9-5, R9-6, R9-8); FIRM is the database's fixed status and stays (R9-8).
