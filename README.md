@@ -138,8 +138,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through detailed placement, a placement and constraint
 sanity check, equivalence of the placed netlist with the RTL, the early
 sign-off on the placed layout and the floorplan, spare-cell and scan-order
-check; on a clean checkout of commit d27f02c it passed 6 of 6 steps in 278 s,
-with the mutant bar met (mutant 0 proved in that run). Other targets:
+check; on a clean checkout of commit c528fc5, with an empty home folder, it
+passed 6 of 6 steps in 293 s, with the mutant bar met (mutant 0 proved in that
+run). Other targets:
 
 | Target | Result |
 |---|---|
