@@ -953,13 +953,15 @@ buffers, against 1,232 for the same netlist without spares (run rel20n), and
 failed the project's clock-tree check. The grid of 7 by 5 gave 1,181 (run
 rel20), and one of 8 by 5 with 7 extra clusters 1,220 (run rel20b). The cause
 was not found, so the tree's buffer count is checked again whenever the plan
-changes. The layout of release 2.0 so far (run t4, placement density 0.37)
-has 1,208.
+changes. Run t4 (placement density 0.37) has 1,208, and the released
+layout of release 2.0 (run t5 with the ECO round) 1,201.
 
 On release 2.0's layout (run rel20) the largest distance is 365.5 um after
 placement and 325.7 um on the final layout, and 95% of the control units'
 cells lie within 164.4 um; on the layout of run t4 the largest distance is
-349.4 um and 95% of the control units' cells lie within 180.9 um. No spare moved between global placement and the
+349.4 um and 95% of the control units' cells lie within 180.9 um; on the
+released layout (run t5 with the ECO round) they are 360.8 um after
+placement and 349.4 um and 180.2 um on the final layout. No spare moved between global placement and the
 final layout. Three clusters lie within 310 um of the predictor's
 displacement register and three within 180 um of the record bits that
 release 1.5 fed, so a fix like release 1.5's finds its 16 buffers near both

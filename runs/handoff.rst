@@ -527,11 +527,14 @@ The sign-off's +0.227 ns rests on the assumed ``buf_4`` delay into the
 0.245 pF pin (0.225 ns). The integration notes give the chip's side of it
 (Timing budgets).
 
-Views of the release 2.0 layout so far
---------------------------------------
+Views of the release 2.0 layout
+-------------------------------
 
 ``make handoff`` was run on the layout after the ECO round (runs ``t5`` and
-``r20-w4``) into ``build/handoff``, and ``make handoff-check`` passed. The
+``r20-w4``) into ``build/handoff``, and ``make handoff-check`` passed. That
+build's final DEF is the released one, byte for byte (SHA-256
+``13aacd12...``, the same as the clean checkouts' of runs ``rel20c`` and
+``rel20d``). The
 netlist holds the 630 spare cells with their outputs open, and the Liberty
 views have the same ports and arcs as release 1.5's. Read back with the
 chip's registers at the block's mean register arrival (``make

@@ -204,7 +204,7 @@ tree at commit d651a8c, with ``--record``) ended ``SIGNOFF PASS``::
    PASS  goals        7 of 7 items passed, 0 s
    SIGNOFF PASS pebble_trk: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-.. list-table:: Sign-off figures, release 1.5 (run ``eco-w2``) against release 2.0 so far (run ``r20-w4``)
+.. list-table:: Sign-off figures, release 1.5 (run ``eco-w2``) against release 2.0 (run ``r20-w4``; the same in ``release-2.0``)
    :header-rows: 1
 
    * - Figure
