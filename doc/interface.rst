@@ -173,7 +173,7 @@ Records
      - SAD of the match
 
 ``out_data`` holds the last record while ``out_valid`` is low, and is zero
-after a core reset until the first record.
+from the assertion of a core reset until the first record after it.
 
 The displacement field is the effective displacement by which the frame moved
 the predictions of its live tracks: the header's displacement plus the pending

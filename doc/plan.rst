@@ -282,7 +282,8 @@ track of that frame (Region search), as an 8-bit two's complement number. The
 predictor loads ``d`` into its displacement register when the frame is
 accepted and holds it until the next frame is accepted. The record register
 takes the field with the rest of the record, so the field is held while
-``out_valid`` is low and is zero after a core reset until the first record.
+``out_valid`` is low and is zero from the assertion of a core reset until the
+first record after it.
 
 A record always carries the displacement of its own frame. Every record of a
 frame is registered during the frame's regions (Schedule), before its
@@ -388,7 +389,8 @@ held after an edge:
    template job at that edge and holds for one cycle before the next load. A
    candidate that will be accepted stays in its check while three jobs,
    waiting or issued at the edge of the check, are not yet taken by the
-   engine.
+   engine. A job that the engine takes at the edge of the decision still
+   counts.
 #. After the last candidate one more load and check end the list.
 #. Each record issues a template job one edge before its record edge, for the
    template refresh. A job joins the queue at the edge after it is issued.
@@ -503,8 +505,9 @@ core copies consistent data. The ring's acknowledge synchronizer resets to the
 asserted level, so the ring starts no new transfer until it has seen the core's
 acknowledge low. A core reset during a transfer lowers the acknowledge, and the
 core then takes the still-pending request again. The core acknowledges no
-request in its first 16 cycles after a reset, so the ring never copies a status
-transfer register that is being loaded. The first transfer after a core reset
+request in its first 16 cycles after a reset, so that, while ``ring_clk`` runs
+at a period of at most 100 ns, the ring never copies a status transfer register
+that is being loaded. The first transfer after a core reset
 therefore completes at the eighteenth ``clk`` edge after the release at the
 earliest. Every record in flight is lost
 at a core reset, and ``out_valid`` is low while ``rst_n`` is low.
@@ -525,7 +528,8 @@ when the march ends, at the 2,582nd ``clk`` edge after ``rst_n`` rises, and
 ``mbist_fail`` then tells whether any macro failed. Both are low after a core
 reset with ``mbist_en`` low.
 Both hold until the next core reset. While ``mbist_en`` is high the west stream
-is ignored and ``out_valid`` stays low. The macros' contents are undefined
+is ignored and ``out_valid`` stays low. The settings handshake works as in
+function. The macros' contents are undefined
 afterwards, so a core reset with ``mbist_en`` low must follow.
 
 Clocks and clock gating
