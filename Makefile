@@ -11,7 +11,7 @@ include flow/handoff.mk
 .PHONY: help cases bench signoff
 
 help:
-	@echo "targets: ci cases bench flow-synth flow-place flow-final flow-eco checks signoff handoff"
+	@echo "targets: ci cases bench bench-lanes16 flow-synth flow-place flow-final flow-eco checks signoff handoff"
 
 cases:
 	python3 tests/gen_cases.py

@@ -52,7 +52,7 @@ CHECKS_WORKLOADS := full quarter idle
   check-tm2 check-pins check-ir-picture checks-bad check-scan-bad check-mbist-netlist-bad check-xprop-bad \
   check-gating-bad check-power-bad check-enables-bad check-tm2-bad check-pins-bad check-ir-picture-bad \
   check-clock-tree check-clock-tree-bad check-xprop-layout-bad check-mutant-trace check-mutant-trace-bad check-wells check-wells-bad check-scan-hops check-scan-hops-bad \
-  check-spares check-spares-bad
+  check-spares check-spares-bad bench-lanes16
 
 .PRECIOUS: $(CHECKS_OUT)/sim/%.f $(CHECKS_OUT)/sim/%.log $(CHECKS_OUT)/sim/%.window $(CHECKS_OUT)/sim/%.vcd \
   $(CHECKS_OUT)/power/%.log
@@ -401,3 +401,33 @@ check-mutant-trace:
 check-mutant-trace-bad:
 	! $(MUTANT_TRACE) --new '(pass < cur_last_pass)' --out $(CHECKS_DIR)/bad/mutant_trace
 	@echo "mutant trace failed on a change that drops the last pass's select load, as it must"
+
+# The testbench at 16 lanes, the top of the accepted range, on a copy of the RTL with cases made
+# by the model for that size. Every run of the bench is judged, then the target fails if any did.
+LANES16_DIR ?= build/tb/lanes16
+LANES16_RTL := $(LANES16_DIR)/rtl/trk_pkg.sv $(filter-out $(LANES16_DIR)/rtl/trk_pkg.sv,$(addprefix $(LANES16_DIR)/,$(wildcard rtl/*.sv)))
+
+bench-lanes16:
+	rm -rf $(LANES16_DIR)
+	mkdir -p $(LANES16_DIR)/rtl $(LANES16_DIR)/logs
+	cp rtl/*.sv $(LANES16_DIR)/rtl/
+	sed -i -E 's/^(\s*localparam\s+int\s+LANES\s*=\s*)[0-9]+\s*;/\116;/' $(LANES16_DIR)/rtl/trk_pkg.sv
+	grep -qE '^\s*localparam\s+int\s+LANES\s*=\s*16;' $(LANES16_DIR)/rtl/trk_pkg.sv
+	python3 tests/gen_cases.py --package $(LANES16_DIR)/rtl/trk_pkg.sv --out $(LANES16_DIR)/cases
+	printf '%s\n' $(LANES16_RTL) $(CHECKS_RTL_MODELS) tb/pebble_trk_tb.sv > $(LANES16_DIR)/bench.f
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(LANES16_DIR)/runs.txt
+	@failed=0; runs=0; \
+	while read -r args; do \
+	  name=$$(echo $$args | sed 's/^+//; s/ +/,/g'); runs=$$((runs + 1)); start=$$(date +%s); \
+	  $(SIM_RUN) $(call SIM_FILES,$(LANES16_DIR)/bench.f) $(call SIM_TOP,pebble_trk_tb) $$args \
+	    +cases=$(LANES16_DIR)/cases > $(LANES16_DIR)/logs/$$name.log 2>&1 < /dev/null; status=$$?; \
+	  if [ $$status -eq 0 ] && tail -1 $(LANES16_DIR)/logs/$$name.log | grep -qx 'BENCH PASS'; then \
+	    result=pass; \
+	  else \
+	    result="FAIL, exit $$status: $$(grep -m1 'BENCH FAIL' $(LANES16_DIR)/logs/$$name.log || tail -1 $(LANES16_DIR)/logs/$$name.log)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  printf '%-34s %4s s  %s\n' "$$name" $$(( $$(date +%s) - start )) "$$result"; \
+	done < $(LANES16_DIR)/runs.txt; \
+	echo "LANES 16: $$failed of $$runs bench runs failed"; \
+	test $$runs -gt 0 && test $$failed -eq 0

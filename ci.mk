@@ -10,7 +10,7 @@ CHECK_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 BAD_PLACEMENT := tests/cases/placement_bad
-CI_STEPS := signoff-bench flow-place place-check equiv signoff-early flow-check
+CI_STEPS := signoff-bench bench-lanes16 flow-place place-check equiv signoff-early flow-check
 
 # $(1): DEF, $(2): mode SDC files, $(3): log folder. Every check runs, then the step fails on any fault.
 define check_placement

@@ -12,7 +12,6 @@ BAND_COLS = 256
 DATA_WORDS = 4096
 SLOTS = 64
 MAX_CANDIDATES = 16
-DUP_ENTRIES = 16
 OFFSETS = 45
 IDLE_CYCLES = 256
 HEADER_TAG = 0xA5
@@ -405,7 +404,8 @@ class Core:
         read_table = self.tables[self.parity]
         write_table = self.tables[self.parity ^ 1]
         band = frame.band
-        dup_set = deque(maxlen=DUP_ENTRIES)
+        # every confirmed, non-duplicate match of the frame, in slot order
+        kept = []
         covered = [False] * len(frame.candidates)
         live_next = set()
         regions = sorted(self.live)
@@ -429,11 +429,11 @@ class Core:
                     if abs(row - cand_row) <= settings.dist_row and abs(col - cand_col) <= settings.dist_col:
                         covered[j] = True
                 duplicate = any(abs(row - r) <= settings.dist_row and abs(col - c) <= settings.dist_col
-                                for r, c in dup_set)
+                                for r, c in kept)
                 if duplicate:
                     self._note("retired_duplicate")
                     continue
-                dup_set.append((row, col))
+                kept.append((row, col))
                 age = min(entry.age + 1, 255)
                 conf = min(entry.conf + 1, 15)
                 write_table[slot] = Entry(row, col, age, conf)

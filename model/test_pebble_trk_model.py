@@ -248,6 +248,74 @@ class LifeCycle(unittest.TestCase):
         self.assertEqual(len([r for r in driver.core.records if r.frame == 4]), 64)
 
 
+class LastBusyEdge(unittest.TestCase):
+    """Words in the last cycles of a tracking time that outlasts 256 idle cycles."""
+
+    def ready(self):
+        band = textured_band()
+        driver = Driver()
+        driver.idle(256)
+        cands = [(row, col) for row in (12, 36) for col in (20, 70, 120, 170, 220)]
+        driver.frame(0, band, cands)
+        driver.idle(m.ready_cycles(0, 10) + 1)
+        trailer = driver.frame(0, band)
+        self.assertEqual(len(driver.core.live), 10)
+        ready = driver.core.ready_end
+        self.assertGreater(ready - trailer, 258)
+        return driver, ready
+
+    def test_words_at_ready_minus_one_and_ready(self):
+        driver, ready = self.ready()
+        driver.idle(ready - 2 - driver.edge)
+        driver.word(0x12345678)
+        self.assertEqual(driver.word(0x33333333), ready)
+        self.assertEqual((driver.core.counts.early, driver.core.counts.malformed), (1, 0))
+        self.assertEqual(driver.core.state, m.Core.HUNT)
+
+    def test_header_at_ready_after_early_word_is_discarded(self):
+        for lead, gap, early in ((1, 0, 1), (258, 256, 2), (257, 255, 1), (2, 1, 1)):
+            driver, ready = self.ready()
+            driver.idle(ready - lead - 1 - driver.edge)
+            driver.word(0x12345678)
+            driver.idle(gap)
+            if lead > 2:
+                driver.word(0x12345678)
+            self.assertEqual(driver.word(0xA5000001), ready)
+            self.assertEqual(driver.core.state, m.Core.HUNT, "early word at t_R - %d" % lead)
+            self.assertEqual((driver.core.counts.early, driver.core.counts.malformed), (early, 0))
+            driver.idle(255)
+            self.assertEqual(driver.core.state, m.Core.HUNT)
+            driver.idle(1)
+            driver.word(0xA5000000)
+            self.assertEqual(driver.core.state, m.Core.DATA)
+
+
+class DuplicateHistory(unittest.TestCase):
+    def test_match_meets_slot_confirmed_21_matches_before(self):
+        driver = Driver()
+        driver.idle(256)
+        first = [(28, 120)] + [(row, col) for row in (4, 16, 28, 40, 52) for col in (10, 40, 70)]
+        driver.frame(0, flat_band(100), first)
+        self.assertEqual(driver.core.live, set(range(16)))
+        driver.idle(m.ready_cycles(0, 16) + 1)
+        driver.frame(0, flat_band(101), [(50, 20 + 40 * j) for j in range(6)])
+        self.assertEqual(len(driver.core.records), 16)
+        self.assertEqual(driver.core.live, set(range(22)))
+        driver.idle(m.ready_cycles(16, 6) + 1)
+        driver.core.take_settings(m.Settings(0, 4, 4))
+        driver.frame(0, flat_band(100), [(28, 120)])
+        self.assertEqual(len(driver.core.records), 16)
+        self.assertEqual(driver.core.live, set(range(23)))
+        driver.idle(m.ready_cycles(22, 1) + 1)
+        driver.core.take_settings(m.Settings(1024, 4, 4))
+        driver.frame(0, flat_band(100))
+        records = [r for r in driver.core.records if r.frame == 3]
+        self.assertEqual([r.slot for r in records], list(range(22)))
+        self.assertEqual((records[0].row, records[0].col), (28, 120))
+        self.assertEqual(driver.core.stats["retired_duplicate"], 1)
+        self.assertEqual(driver.core.live, set(range(22)))
+
+
 class Status(unittest.TestCase):
     def test_bits(self):
         counts = m.Counts()

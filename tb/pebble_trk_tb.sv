@@ -75,6 +75,7 @@ module pebble_trk_tb;
   // run options
   real period_ns = 7.30;
   string test = "";
+  string cases = "tests/cases";
   string folder;
   int seed = 1;
   int errors = 0;
@@ -169,7 +170,8 @@ module pebble_trk_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("test=%s", test));
-    folder = {"tests/cases/", test, "/"};
+    void'($value$plusargs("cases=%s", cases));
+    folder = {cases, "/", test, "/"};
     if (test != "") begin
       $readmemh({folder, "core.hex"}, core_mem);
       $readmemh({folder, "ring.hex"}, ring_mem);

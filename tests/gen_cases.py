@@ -8,11 +8,10 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from stimulus import Scenario, Settings, model, edge_time, first_edge_after, RING_NS  # noqa: E402
+from stimulus import Scenario, Settings, model, edge_time, first_edge_after, set_lanes, RING_NS  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 GENERATOR = "tests/gen_cases.py"
-P = model.REGION_CYCLES
 
 MBIST_CYCLES = 8000
 # mbist_done is checked right after the edge where the specification has it rise
@@ -402,21 +401,72 @@ def dup(seed):
             cands += [(r + shift, c) for r, c in grid((DUP_ROWS[2],), DUP_COLS[11:])]
         else:
             cands = []
+        duplicates = sc.model.stats.get("retired_duplicate", 0)
         info = sc.frame(move, cands)
         expect(info["tracked"], "dup frame %d" % k)
         if k == 1:
             expect(len([r for r in sc.model.records if r.frame == 1]) == 16, "dup: DR-5 frame lost tracks")
+        if k == 4:
+            expect(len(sc.model.live) == 64, "dup: table not full")
     last = [(r.slot, r.row, r.col) for r in sc.model.records if r.frame == 5]
-    expect((15, 47, 60) in last and any(r[1:] == (47, 72) and r[0] >= 32 for r in last),
-           "dup: the oldest set entry must have left %s" % last)
+    expect((15, 47, 60) in last and not any(r[1:] == (47, 72) for r in last)
+           and sc.model.stats["retired_duplicate"] == duplicates + 1 and len(sc.model.live) == 63,
+           "dup: the late slot must be retired against slot 15 after 16 other matches %s" % last)
     stats = sc.model.stats
     for name in ("retired_duplicate", "dropped_covered", "dropped_near", "dropped_full", "dropped_edge"):
         expect(stats.get(name), "dup: no case of " + name)
-    expect(len(sc.model.live) == 64, "dup: table not full")
+    dup_far(sc)
     sc.ring_at_edge(sc.now() + 20)
     sc.read_status()
     ring_done(sc, 20)
     return sc
+
+
+# (28, 120) first, then fifteen places at least 12 rows or 20 columns from it and from each other
+FAR_FIRST = (28, 120)
+FAR_GRID = grid((4, 16, 28, 40, 52), (10, 40, 70))
+FAR_SECOND = [(50, 20 + 40 * j) for j in range(6)]
+
+
+def dup_far(sc):
+    """A slot that meets slot 0 with 21 matches between them, from a table that starts empty."""
+    def flat(value, cands=(), settings=None):
+        if settings is not None:
+            sc.ring_at_edge(sc.now())
+            sc.write_settings(settings)
+            sc.ring_idle(20)
+            ring_done(sc, 10)
+        sc.fill(value)
+        before = len(sc.model.records)
+        duplicates = sc.model.stats.get("retired_duplicate", 0)
+        info = sc.frame(0, cands)
+        expect(info["tracked"], "dup: flat frame not tracked")
+        records = [(r.slot, r.row, r.col) for r in sc.model.records[before:]]
+        return records, sc.model.stats.get("retired_duplicate", 0) - duplicates
+
+    # a stray word retires every track at the next header, so the slots are taken again from 0
+    sc.word(0x12345678)
+    sc.idle(model.IDLE_CYCLES)
+    flat(100, [FAR_FIRST] + FAR_GRID, Settings(1024, 4, 4))
+    table = sc.model.tables[sc.model.parity]
+    expect(sc.model.live == set(range(16)) and (table[0].row, table[0].col) == FAR_FIRST,
+           "dup: slots 0 to 15 from the first flat frame %s" % sorted(sc.model.live))
+    records, _ = flat(101, FAR_SECOND)
+    expect(len(records) == 16 and sc.model.live == set(range(22)), "dup: slots 16 to 21 %s" % records)
+
+    # nothing confirms at a threshold of 0, so the candidate at slot 0's place is taken
+    records, _ = flat(100, [FAR_FIRST], Settings(0, 4, 4))
+    table = sc.model.tables[sc.model.parity]
+    expect(not records and sc.model.live == set(range(23)) and (table[22].row, table[22].col) == FAR_FIRST
+           and sc.model.stats.get("missed", 0) >= 22, "dup: slot 22 at slot 0's place %s" % records)
+
+    # slot 22 is retired in the next frame that confirms, against slot 0
+    for k in range(4):
+        records, retired = flat(100 + k % 2, settings=Settings(1024, 4, 4) if k == 0 else None)
+        expect(len(records) == 22 and all(slot != 22 for slot, _, _ in records)
+               and (0, FAR_FIRST[0], FAR_FIRST[1]) in records and retired == (1 if k == 0 else 0)
+               and sc.model.live == set(range(22)),
+               "dup: frame %d after slot 22 was taken gave %s" % (k, records))
 
 
 def framing(seed):
@@ -566,8 +616,119 @@ def framing(seed):
     expect(sc.model.counts.early == 7, "framing: header one edge before the ready edge after rejected candidates")
     expect(good(1, 1, cands)["tracked"], "framing F14")
     read()
+    framing_ready(sc, shift)
+    framing_last_busy(sc, shift)
     sc.idle(20)
     return sc
+
+
+TEN = grid((12, 36), (20, 70, 120, 170, 220))
+
+
+def still(sc, shift, cands=(), **options):
+    belt_scene(sc, shift, 17, 700 + sc.now() % 9973)
+    return sc.frame(0, cands, **options)
+
+
+def counts_since(sc, before):
+    counts = sc.model.counts
+    return tuple(getattr(counts, name) - getattr(before, name) for name in model.Counts.FIELDS)
+
+
+def read_now(sc):
+    sc.ring_at_edge(sc.now() + 20)
+    sc.read_status()
+    ring_done(sc)
+
+
+def framing_ready(sc, shift):
+    """Ready edges of frames with no live slot, at t_T + 35 without candidates."""
+    # a stray word in armed leaves the tracks to be retired at the next header
+    sc.word(0x12345678)
+    sc.idle(model.IDLE_CYCLES)
+    before = sc.model.snapshot()
+    info = still(sc, shift, gap_after=0)
+    expect(info["tracked"] and info["regions"] == 0 and info["ready_end"] == info["t_trailer"] + 35,
+           "framing: ready edge of an empty frame %s" % info.get("ready_end"))
+    sc.idle_until(info["ready_end"] - 1)
+    sc.word(model.HEADER_TAG << 24 | 3)
+    sc.idle(model.IDLE_CYCLES + 10)
+    sc.sync()
+    expect(counts_since(sc, before) == (1, 0, 1, 1, 0), "framing: header at t_T + 34 after an empty frame %r"
+           % (counts_since(sc, before),))
+
+    info = still(sc, shift, gap_after=0)
+    expect(info["tracked"] and info["regions"] == 0 and info["ready_end"] == info["t_trailer"] + 35,
+           "framing: ready edge of the second empty frame")
+    sc.idle_until(info["ready_end"])
+    info = still(sc, shift, TEN, gap_after=0)
+    expect(info["tracked"] and info["regions"] == 0 and info["header"] == sc.frames[-2]["ready_end"],
+           "framing: header at t_T + 35 after an empty frame")
+    expect(all(taken for taken, _ in info["outcomes"]), "framing: ten candidates taken")
+    sc.idle_until(info["ready_end"] - 1)
+    sc.word(model.HEADER_TAG << 24 | 1)
+    sc.idle(model.IDLE_CYCLES + 10)
+    sc.sync()
+    expect(counts_since(sc, before) == (3, 0, 1, 2, 0), "framing: header one edge before the ready edge of a frame "
+           "with candidates and no live slot %r" % (counts_since(sc, before),))
+    read_now(sc)
+
+
+def framing_last_busy(sc, shift):
+    """Words in the last cycles of a long tracking time."""
+    def tracked_ten():
+        info = still(sc, shift, TEN)
+        expect(info["tracked"] and info["regions"] == 0 and len(sc.model.live) == 10, "framing: ten tracks")
+        info = still(sc, shift, gap_after=0)
+        expect(info["tracked"] and info["regions"] == 10 and info["ready_end"] - info["t_trailer"] >= 259,
+               "framing: tracking time of ten slots")
+        return info["ready_end"]
+
+    def ends(before, counts, what):
+        sc.sync()
+        expect(counts_since(sc, before) == counts and sc.model.state == model.Core.HUNT,
+               "framing: %s gave %r" % (what, counts_since(sc, before)))
+
+    # more than 256 idle cycles, then a word at t_R - 1 and one at t_R
+    ready = tracked_ten()
+    before = sc.model.snapshot()
+    sc.idle_until(ready - 1)
+    sc.word(0x12345678)
+    sc.word(0x33333333)
+    ends(before, (0, 0, 0, 1, 0), "words at t_R - 1 and t_R")
+    sc.idle(model.IDLE_CYCLES + 10)
+    read_now(sc)
+
+    # exactly 256 idle cycles before the word at t_R - 1 start a second early frame; a whole frame
+    # from a header at t_R is discarded
+    ready = tracked_ten()
+    before = sc.model.snapshot()
+    sc.idle_until(ready - 258)
+    sc.word(0x12345678)
+    sc.idle(model.IDLE_CYCLES)
+    sc.word(0x12345678)
+    info = still(sc, shift, TEN[:2], gap_after=0)
+    expect(not info["tracked"] and info["header"] == ready, "framing: frame from t_R after an early word")
+    ends(before, (0, 0, 0, 2, 0), "a frame from t_R after 256 idle cycles and a word at t_R - 1")
+    sc.idle(model.IDLE_CYCLES + 10)
+    read_now(sc)
+
+    # 255 idle cycles before the word at t_R - 1, and an early word at t_R - 2: a header at t_R is discarded
+    for lead, gap in ((257, model.IDLE_CYCLES - 1), (2, 1)):
+        ready = tracked_ten()
+        before = sc.model.snapshot()
+        sc.idle_until(ready - lead)
+        sc.word(0x12345678)
+        sc.idle(gap)
+        if lead > 2:
+            sc.word(0x12345678)
+        expect(sc.now() == ready, "framing: header not at t_R")
+        sc.word(model.HEADER_TAG << 24 | 1)
+        ends(before, (0, 0, 0, 1, 0), "a header at t_R after an early word at t_R - %d" % lead)
+        sc.idle(model.IDLE_CYCLES + 10)
+    info = still(sc, shift, TEN)
+    expect(info["tracked"] and info["regions"] == 0, "framing: tracks after the last early word")
+    read_now(sc)
 
 
 # the candidate pairs show the distances: none dropped at (1, 1), two at (2, 2), three at the defaults
@@ -599,7 +760,7 @@ def resets(seed, core_offsets=tuple(range(13)) + tuple(range(14, 64, 7)), ring_o
 
     # core reset with records in flight; a word at the first edge that acts restarts the idle count
     info = check_frame(sc, 0, 805, gap_after=0, cands=())
-    sc.idle_until(info["t_trailer"] + model.TRACK_START + 3 * P + 5)
+    sc.idle_until(info["t_trailer"] + model.TRACK_START + 3 * model.REGION_CYCLES + 5)
     release = sc.core_reset(3)
     sc.idle(2)
     sc.word(0x00000001)
@@ -853,7 +1014,10 @@ def main():
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", default=os.path.join(HERE, "cases"))
+    parser.add_argument("--package", help="trk_pkg.sv whose LANES the cases are made for (default rtl/trk_pkg.sv)")
     args = parser.parse_args()
+    if args.package:
+        set_lanes(model.read_lanes(args.package))
     for name in args.runs:
         sc = RUNS[name](args.seed)
         sc.finish()

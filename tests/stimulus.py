@@ -1,5 +1,6 @@
 """Stimulus streams for the top-level testbench and their expected results from the reference model."""
 
+import math
 import os
 import sys
 
@@ -7,6 +8,14 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(
 
 import pebble_trk_model as model  # noqa: E402
 from pebble_trk_model import Settings, DEFAULT_SETTINGS  # noqa: E402
+
+
+def set_lanes(lanes):
+    """Size the model for another lane count than the one in rtl/trk_pkg.sv."""
+    model.LANES = lanes
+    model.PASSES = math.ceil(model.OFFSETS / lanes)
+    model.REGION_CYCLES = 8 * model.PASSES
+
 
 MASK32 = 0xFFFFFFFF
 MASK64 = (1 << 64) - 1
