@@ -224,14 +224,27 @@ so its row is always in -4 to 60 and fits the signed row field of the table.
 Duplicate suppression
 ~~~~~~~~~~~~~~~~~~~~~
 
-The duplicate set holds the positions of the 16 most recently confirmed,
-non-duplicate matches of the frame, and is cleared when the frame is accepted,
-so a track is never compared with its own earlier position. A confirmed match
-at ``(r, c)`` is a duplicate when some entry ``(r', c')`` of the set has
-``|r - r'| <= dist_row`` and ``|c - c'| <= dist_col``. A match that is not a
-duplicate enters the set in the same cycle, and the oldest entry leaves it when
-the set is full. Because slots are searched in ascending order, the lower slot
-of two tracks that follow one label keeps the label.
+A confirmed match at ``(r, c)`` is a duplicate when a confirmed, non-duplicate
+match ``(r', c')`` of an earlier region of the same frame has
+``|r - r'| <= dist_row`` and ``|c - c'| <= dist_col``, however many regions
+lie between the two. Because slots are searched in ascending order, the lower
+slot of two tracks that follow one label keeps the label.
+
+Two stores make the check, and both are cleared when the frame is accepted, so
+a track is never compared with its own earlier position. The duplicate set
+holds the positions of the 16 most recent non-duplicate matches of the frame.
+A confirmed match is compared with all 16 entries, and a match that is not a
+duplicate enters the set in the same cycle, the oldest entry leaving when the
+set is full. The match history holds every non-duplicate match of the frame in
+the order made, in two banks (three at 15 and 16 lanes) that are read at one
+address a cycle. When the predictor has a region's prediction ready, during
+the region before it, the history is scanned from its first entry, and each of
+the region's 45 offsets is marked when its position ``(pred_row + dy, pred_col
++ dx)`` lies within the distances of a scanned match. A region's scan reads at
+most 62 entries in at most ``P - 1`` cycles, so it ends before the next
+prediction. At the decision the mark of the best offset is read beside the
+set's compare. The scan covers the matches made before the prediction was
+ready, at most two more are made before the decision, and the set holds those.
 
 Every confirmed match, duplicate or not, is also compared with the candidate
 store with the same distances, and covers each candidate that it is near.

@@ -391,6 +391,7 @@ module pebble_trk
   logic result_confirmed;
   logic [5:0] result_match_row;
   logic [7:0] result_match_col;
+  logic [5:0] result_offset;
   logic [SAD_BITS-1:0] result_sad;
   logic signed [6:0] result_pred_row;
   logic [7:0] result_pred_col;
@@ -424,6 +425,7 @@ module pebble_trk
     .result_confirmed(result_confirmed),
     .result_match_row(result_match_row),
     .result_match_col(result_match_col),
+    .result_offset(result_offset),
     .result_sad(result_sad),
     .result_pred_row(result_pred_row),
     .result_pred_col(result_pred_col),
@@ -456,6 +458,7 @@ module pebble_trk
     .result_confirmed(result_confirmed),
     .result_match_row(result_match_row),
     .result_match_col(result_match_col),
+    .result_offset(result_offset),
     .result_sad(result_sad),
     .result_pred_row(result_pred_row),
     .result_pred_col(result_pred_col),
@@ -463,6 +466,10 @@ module pebble_trk
     .result_conf_up(result_conf_up),
     .result_conf_down(result_conf_down),
     .result_keep(result_keep),
+    .next_valid(next_valid),
+    .next_seq(next_seq),
+    .next_row(next_row),
+    .next_col(next_col),
     .cand_count(cand_count),
     .cand_pos(cand_pos),
     .cand_start(cand_start),

@@ -15,6 +15,7 @@ module trk_dedup
   input  logic result_confirmed,
   input  logic [5:0] result_match_row,
   input  logic [7:0] result_match_col,
+  input  logic [5:0] result_offset,
   input  logic [SAD_BITS-1:0] result_sad,
   input  logic signed [6:0] result_pred_row,
   input  logic [7:0] result_pred_col,
@@ -22,6 +23,11 @@ module trk_dedup
   input  logic [3:0] result_conf_up,
   input  logic [3:0] result_conf_down,
   input  logic result_keep,
+
+  input  logic next_valid,
+  input  logic [1:0] next_seq,
+  input  logic signed [6:0] next_row,
+  input  logic [7:0] next_col,
 
   input  logic [4:0] cand_count,
   input  logic [15:0][13:0] cand_pos,
@@ -77,6 +83,7 @@ module trk_dedup
   logic [DUP_ENTRIES-1:0][5:0] set_row;
   logic [DUP_ENTRIES-1:0][7:0] set_col;
   logic [DUP_ENTRIES-1:0] set_hit;
+  logic history_hit;
   logic duplicate;
   logic confirmed;
   logic unique_match;
@@ -86,7 +93,7 @@ module trk_dedup
   end
 
   assign confirmed = result_valid && result_confirmed;
-  assign duplicate = set_hit != '0;
+  assign duplicate = (set_hit != '0) || history_hit;
   assign unique_match = confirmed && !duplicate;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -107,6 +114,150 @@ module trk_dedup
       set_col <= {set_col[DUP_ENTRIES-2:0], result_match_col};
     end
   end
+
+  // match history: every non-duplicate match of the frame, bank by bank
+  logic [HISTORY_PORTS-1:0][HISTORY_DEPTH-1:0][13:0] history;
+  logic [5:0] write_address;
+  logic [1:0] write_bank;
+  logic [HISTORY_PORTS-1:0] write_select;
+
+  for (genvar b = 0; b < HISTORY_PORTS; b++) begin : g_write
+    assign write_select[b] = unique_match && (write_bank == 2'(b)) && (write_address < 6'(HISTORY_DEPTH));
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < HISTORY_PORTS; b++) begin
+      for (int a = 0; a < HISTORY_DEPTH; a++) begin
+        if (write_select[b] && (write_address == 6'(a)))
+          history[b][a] <= {result_match_row, result_match_col};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_address <= '0;
+      write_bank <= '0;
+    end
+    else if (frame_start) begin
+      write_address <= '0;
+      write_bank <= '0;
+    end
+    else if (unique_match) begin
+      write_bank <= (write_bank == 2'(HISTORY_PORTS - 1)) ? 2'd0 : write_bank + 2'd1;
+      if (write_bank == 2'(HISTORY_PORTS - 1))
+        write_address <= write_address + 6'd1;
+    end
+  end
+
+  // History scan. Each region's offsets are marked near a held match while the region
+  // before it runs, from the descriptor onward. The scan covers the matches made before
+  // the descriptor, and the set holds every later one when the region's result comes.
+  logic history_claimed;
+  logic history_claim;
+  logic [5:0] scan_address;
+  logic [5:0] scan_end_address;
+  logic [1:0] scan_end_bank;
+  logic [1:0] scan_buffer;
+  logic signed [6:0] scan_row;
+  logic [7:0] scan_col;
+  logic scan_active;
+  logic [HISTORY_PORTS-1:0] scan_valid;
+  logic [HISTORY_PORTS-1:0][OFFSETS-1:0] scan_near;
+  logic [OFFSETS-1:0] scan_near_any;
+  logic [3:0][OFFSETS-1:0] near_offsets;
+  logic [63:0] result_near;
+
+  assign history_claim = next_valid && !history_claimed;
+  assign scan_active = (scan_address < scan_end_address) || ((scan_address == scan_end_address) && (scan_end_bank != 2'd0));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_claimed <= 1'b0;
+      scan_address <= '0;
+      scan_end_address <= '0;
+      scan_end_bank <= '0;
+    end
+    else if (frame_start) begin
+      history_claimed <= 1'b0;
+      scan_address <= '0;
+      scan_end_address <= '0;
+      scan_end_bank <= '0;
+    end
+    else begin
+      history_claimed <= next_valid;
+      if (history_claim) begin
+        scan_address <= '0;
+        scan_end_address <= write_address;
+        scan_end_bank <= write_bank;
+      end
+      else if (scan_active) begin
+        scan_address <= scan_address + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (history_claim) begin
+      scan_buffer <= next_seq;
+      scan_row <= next_row;
+      scan_col <= next_col;
+    end
+  end
+
+  // offsets within the distances of the held match that each bank reads
+  for (genvar b = 0; b < HISTORY_PORTS; b++) begin : g_scan
+    logic [13:0] held;
+    logic signed [9:0] row_gap;
+    logic signed [9:0] col_gap;
+    logic signed [9:0] row_low;
+    logic signed [9:0] row_high;
+    logic signed [9:0] col_low;
+    logic signed [9:0] col_high;
+    logic [8:0] row_near;
+    logic [4:0] col_near;
+
+    assign held = history[b][scan_address[$clog2(HISTORY_DEPTH)-1:0]];
+    assign scan_valid[b] = scan_active && ((scan_address < scan_end_address) || (2'(b) < scan_end_bank));
+    assign row_gap = $signed({4'd0, held[13:8]}) - 10'(scan_row);
+    assign col_gap = $signed({2'd0, held[7:0]}) - $signed({2'd0, scan_col});
+    assign row_low = row_gap - $signed({6'd0, dist_row});
+    assign row_high = row_gap + $signed({6'd0, dist_row});
+    assign col_low = col_gap - $signed({6'd0, dist_col});
+    assign col_high = col_gap + $signed({6'd0, dist_col});
+
+    for (genvar dy = 0; dy < 9; dy++) begin : g_row
+      assign row_near[dy] = (row_low <= 10'(dy - 4)) && (row_high >= 10'(dy - 4));
+    end
+
+    for (genvar dx = 0; dx < 5; dx++) begin : g_col
+      assign col_near[dx] = (col_low <= 10'(dx - 2)) && (col_high >= 10'(dx - 2));
+    end
+
+    for (genvar o = 0; o < OFFSETS; o++) begin : g_offset
+      assign scan_near[b][o] = scan_valid[b] && row_near[o / 5] && col_near[o % 5];
+    end
+  end
+
+  always_comb begin
+    scan_near_any = '0;
+    for (int b = 0; b < HISTORY_PORTS; b++)
+      scan_near_any = scan_near_any | scan_near[b];
+  end
+
+  // four marks, one for each region sequence number, since a region's marks are built
+  // while the one before it runs and read up to six cycles into the one after it
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (history_claim && (next_seq == 2'(m)))
+        near_offsets[m] <= '0;
+      else if (scan_active && (scan_buffer == 2'(m)))
+        near_offsets[m] <= near_offsets[m] | scan_near_any;
+    end
+  end
+
+  assign result_near = 64'(near_offsets[result_seq]);
+  assign history_hit = result_near[result_offset];
 
   // candidate phase
   typedef enum logic [1:0] {
@@ -297,8 +448,12 @@ module trk_dedup
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n) begin
       assert (!(result_valid && cand_state != CAND_IDLE)) else $error("region result during the candidate phase");
+      assert (!(history_claim && scan_active)) else $error("history scan still running at the next descriptor");
+      assert (!(result_valid && scan_active && scan_buffer == result_seq)) else $error("history scan still running at its region's result");
+      assert (!(history_claim && 7'(write_address) * 7'(HISTORY_PORTS) + 7'(write_bank) > 7'(HISTORY_ENTRIES))) else $error("history full at a descriptor");
+    end
   end
 `endif
 

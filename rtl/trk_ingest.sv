@@ -101,7 +101,7 @@ module trk_ingest (
   assign accept = word && (((state == COUNT) && count_ok && (ctl_data[7:0] == 8'd0)) || ((state == CAND) && last_cand));
   assign early_word = (state == BUSY) && word;
   assign early_new = early_word && (!early_seen || idle_full);
-  assign done_hunt = (early_seen || early_word) && !(idle_full || idle_end);
+  assign done_hunt = early_word || (early_seen && !(idle_full || idle_end));
 
   assign header_sum = 17'(signed'(ctl_data[7:0])) + 17'(pending_sum);
   assign out_of_range = effective_wide || (effective_sum > 16'sd127) || (effective_sum < -16'sd128);

@@ -29,6 +29,7 @@ module trk_match
   output logic result_confirmed,
   output logic [5:0] result_match_row,
   output logic [7:0] result_match_col,
+  output logic [5:0] result_offset,
   output logic [SAD_BITS-1:0] result_sad,
   output logic signed [6:0] result_pred_row,
   output logic [7:0] result_pred_col,
@@ -185,6 +186,7 @@ module trk_match
       result_confirmed <= !best[KEY_BITS-1] && (best[KEY_BITS-2 -: SAD_BITS] <= sad_threshold);
       result_match_row <= match_row[5:0];
       result_match_col <= match_col[7:0];
+      result_offset <= best_offset;
       result_sad <= best[KEY_BITS-2 -: SAD_BITS];
       result_pred_row <= region_row;
       result_pred_col <= region_col;

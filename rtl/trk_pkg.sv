@@ -18,6 +18,11 @@ package trk_pkg;
   localparam int CANDIDATES = 16;
   localparam int DUP_ENTRIES = 16;
 
+  // match history: a region's scan covers the matches of the regions two and more before it
+  localparam int HISTORY_ENTRIES = SLOTS - 2;
+  localparam int HISTORY_PORTS = (HISTORY_ENTRIES + REGION_CYCLES - 2) / (REGION_CYCLES - 1);
+  localparam int HISTORY_DEPTH = (HISTORY_ENTRIES + HISTORY_PORTS - 1) / HISTORY_PORTS;
+
   // stream tags
   localparam logic [7:0] HEADER_TAG = 8'hA5;
   localparam logic [7:0] COUNT_TAG = 8'h5A;

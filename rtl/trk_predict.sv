@@ -71,6 +71,7 @@ module trk_predict
   predict_state_t predict_state;
   logic [6:0] scan_position;
   logic scan_done;
+  logic boundary_seen;
   logic signed [7:0] displacement;
 
   assign frame_start = frame_state == FRAME_IDLE && track_go;
@@ -141,6 +142,7 @@ module trk_predict
       phase <= '0;
       scan_position <= 7'd0;
       scan_done <= 1'b0;
+      boundary_seen <= 1'b0;
       predict_state <= LOOK;
       cur_valid <= 1'b0;
       next_valid <= 1'b0;
@@ -161,14 +163,19 @@ module trk_predict
             phase <= PHASE_BITS'(PHASE_START);
             scan_position <= 7'd0;
             scan_done <= 1'b0;
+            boundary_seen <= 1'b0;
             predict_state <= LOOK;
             cur_valid <= 1'b0;
             next_valid <= 1'b0;
             displacement <= track_disp;
           end
         end
+        // At 15 and 16 lanes the phase starts below 7, so a frame with no live slot
+        // waits for the first boundary before its candidates.
         FRAME_REGIONS: begin
-          if (!cur_valid && !next_valid && scan_done && 7'(phase) == 7'd7) begin
+          if (boundary)
+            boundary_seen <= 1'b1;
+          if (!cur_valid && !next_valid && scan_done && boundary_seen && 7'(phase) == 7'd7) begin
             frame_state <= FRAME_CANDIDATES;
             cand_start <= 1'b1;
           end
