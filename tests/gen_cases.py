@@ -416,6 +416,7 @@ def dup(seed):
     for name in ("retired_duplicate", "dropped_covered", "dropped_near", "dropped_full", "dropped_edge"):
         expect(stats.get(name), "dup: no case of " + name)
     dup_far(sc)
+    dup_history(sc)
     sc.ring_at_edge(sc.now() + 20)
     sc.read_status()
     ring_done(sc, 20)
@@ -428,21 +429,26 @@ FAR_GRID = grid((4, 16, 28, 40, 52), (10, 40, 70))
 FAR_SECOND = [(50, 20 + 40 * j) for j in range(6)]
 
 
+def flat_frame(sc, value, cands=(), settings=None):
+    """A frame of one band value at displacement 0; returns its records and the slots retired as duplicates."""
+    if settings is not None:
+        sc.ring_at_edge(sc.now())
+        sc.write_settings(settings)
+        sc.ring_idle(20)
+        ring_done(sc, 10)
+    sc.fill(value)
+    before = len(sc.model.records)
+    duplicates = sc.model.stats.get("retired_duplicate", 0)
+    info = sc.frame(0, cands)
+    expect(info["tracked"], "dup: flat frame not tracked")
+    records = [(r.slot, r.row, r.col) for r in sc.model.records[before:]]
+    return records, sc.model.stats.get("retired_duplicate", 0) - duplicates
+
+
 def dup_far(sc):
     """A slot that meets slot 0 with 21 matches between them, from a table that starts empty."""
     def flat(value, cands=(), settings=None):
-        if settings is not None:
-            sc.ring_at_edge(sc.now())
-            sc.write_settings(settings)
-            sc.ring_idle(20)
-            ring_done(sc, 10)
-        sc.fill(value)
-        before = len(sc.model.records)
-        duplicates = sc.model.stats.get("retired_duplicate", 0)
-        info = sc.frame(0, cands)
-        expect(info["tracked"], "dup: flat frame not tracked")
-        records = [(r.slot, r.row, r.col) for r in sc.model.records[before:]]
-        return records, sc.model.stats.get("retired_duplicate", 0) - duplicates
+        return flat_frame(sc, value, cands, settings)
 
     # a stray word retires every track at the next header, so the slots are taken again from 0
     sc.word(0x12345678)
@@ -467,6 +473,60 @@ def dup_far(sc):
                and (0, FAR_FIRST[0], FAR_FIRST[1]) in records and retired == (1 if k == 0 else 0)
                and sc.model.live == set(range(22)),
                "dup: frame %d after slot 22 was taken gave %s" % (k, records))
+
+
+# kept tracks on a grid clear of (0, 0), farther apart than the distances of 4 and 4
+HISTORY_PLACES = grid(range(4, 57, 7), range(8, 249, 15))
+# kept tracks before each round, and the kept indices whose places the round's duplicates take
+HISTORY_ROUNDS = [(32, range(0, 16)), (48, range(16, 32)), (56, range(32, 40)),
+                  (62, range(40, 42)), (62, range(42, 44)), (62, range(44, 46)),
+                  (63, range(46, 47))]
+
+
+def dup_history(sc):
+    """Each match history entry from 0 to 46 as the only partner of a duplicate, 16 or more matches back."""
+    places = HISTORY_PLACES
+    settings = Settings(1024, 4, 4)
+    expect(sc.model.active == settings, "dup: history block starts at %r" % sc.model.active)
+
+    # a stray word empties the table again
+    sc.word(0x12345678)
+    sc.idle(model.IDLE_CYCLES)
+    records, _ = flat_frame(sc, 100, places[:16])
+    expect(not records and sc.model.live == set(range(16)), "dup: history block's first slots %s" % records)
+
+    kept = 16
+    duplicates = []
+    tested = set()
+    for target, indices in HISTORY_ROUNDS + [(63, ())]:
+        # every kept slot confirms in place, the round's duplicates retire and new tracks fill up to the target
+        records, retired = flat_frame(sc, 100, places[kept:target], settings if duplicates else None)
+        table = sc.model.tables[sc.model.parity]
+        expect(records == [(slot, places[slot][0], places[slot][1]) for slot in range(kept)]
+               and retired == len(duplicates) and sc.model.live == set(range(target))
+               and all((table[slot].row, table[slot].col) == places[slot] for slot in range(target)),
+               "dup: history frame with %d kept and duplicates of %s gave %s, %d retired"
+               % (kept, duplicates, records, retired))
+        for index in duplicates:
+            partners = [k for k, (_, row, col) in enumerate(records)
+                        if abs(row - places[index][0]) <= 4 and abs(col - places[index][1]) <= 4]
+            expect(partners == [index] and kept - 1 - index >= 16,
+                   "dup: kept index %d is not the only partner behind the set" % index)
+            tested.add(index)
+        kept = target
+        duplicates = list(indices)
+        if not duplicates:
+            break
+
+        # at a threshold of 0 every track misses, and the duplicates take the slots above the kept ones
+        records, _ = flat_frame(sc, 101, [places[index] for index in duplicates], Settings(0, 4, 4))
+        table = sc.model.tables[sc.model.parity]
+        expect(not records and sc.model.live == set(range(kept + len(duplicates)))
+               and all((table[kept + j].row, table[kept + j].col) == places[index]
+                       for j, index in enumerate(duplicates))
+               and all(table[slot].conf >= 3 for slot in range(kept)),
+               "dup: duplicates of kept indices %s not taken above slot %d" % (duplicates, kept - 1))
+    expect(tested == set(range(47)), "dup: history entries tested %s" % sorted(tested))
 
 
 def framing(seed):
