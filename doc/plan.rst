@@ -235,16 +235,21 @@ a track is never compared with its own earlier position. The duplicate set
 holds the positions of the 16 most recent non-duplicate matches of the frame.
 A confirmed match is compared with all 16 entries, and a match that is not a
 duplicate enters the set in the same cycle, the oldest entry leaving when the
-set is full. The match history holds every non-duplicate match of the frame in
-the order made, in two banks (three at 15 and 16 lanes) that are read at one
-address a cycle. When the predictor has a region's prediction ready, during
-the region before it, the history is scanned from its first entry, and each of
-the region's 45 offsets is marked when its position ``(pred_row + dy, pred_col
-+ dx)`` lies within the distances of a scanned match. A region's scan reads at
-most 62 entries in at most ``P - 1`` cycles, so it ends before the next
-prediction. At the decision the mark of the best offset is read beside the
-set's compare. The scan covers the matches made before the prediction was
-ready, at most two more are made before the decision, and the set holds those.
+set is full. A match leaves the set only after 16 newer ones, and a frame has
+at most 63 matches before its last decision, so only the first 47 can be
+needed outside the set. The match history holds those 47 in the order made,
+in ``ceil(47 / (P - 1))`` banks (one at 8 lanes, two at 9 to 14, three at 15
+and 16) that are read at one address a cycle. When the predictor has a
+region's prediction ready, during the region before it, the history is
+scanned from its first entry, and each of the region's 45 offsets is marked
+when its position ``(pred_row + dy, pred_col + dx)`` lies within the
+distances of a scanned match. At most two matches are made between the
+prediction and the region's decision, so the set still holds the newest 14 of
+those made before the prediction, and the scan leaves them out. It therefore
+reads at most 47 entries in at most ``P - 1`` cycles and ends before the next
+prediction. The marks are loaded into one of four registers, one for each
+region sequence number, and at the decision the mark of the best offset is
+read beside the set's compare.
 
 Every confirmed match, duplicate or not, is also compared with the candidate
 store with the same distances, and covers each candidate that it is near.

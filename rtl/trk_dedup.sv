@@ -115,11 +115,14 @@ module trk_dedup
     end
   end
 
-  // match history: every non-duplicate match of the frame, bank by bank
+  // match history: the oldest non-duplicate matches of the frame, bank by bank
   logic [HISTORY_PORTS-1:0][HISTORY_DEPTH-1:0][13:0] history;
   logic [5:0] write_address;
   logic [1:0] write_bank;
+  logic [6:0] write_index;
   logic [HISTORY_PORTS-1:0] write_select;
+
+  assign write_index = 7'(write_address) * 7'(HISTORY_PORTS) + 7'(write_bank);
 
   for (genvar b = 0; b < HISTORY_PORTS; b++) begin : g_write
     assign write_select[b] = unique_match && (write_bank == 2'(b)) && (write_address < 6'(HISTORY_DEPTH));
@@ -151,45 +154,52 @@ module trk_dedup
   end
 
   // History scan. Each region's offsets are marked near a held match while the region
-  // before it runs, from the descriptor onward. The scan covers the matches made before
-  // the descriptor, and the set holds every later one when the region's result comes.
+  // before it runs, from the descriptor onward. At most two matches are made between the
+  // descriptor and the region's decision, so the set still holds the newest 14 of those
+  // made before the descriptor, and the scan reads only the older ones.
   logic history_claimed;
   logic history_claim;
+  logic [6:0] scan_end_next;
+  logic [6:0] scan_end;
   logic [5:0] scan_address;
-  logic [5:0] scan_end_address;
-  logic [1:0] scan_end_bank;
+  logic [6:0] scan_index;
   logic [1:0] scan_buffer;
   logic signed [6:0] scan_row;
   logic [7:0] scan_col;
   logic scan_active;
+  logic scan_ran;
   logic [HISTORY_PORTS-1:0] scan_valid;
   logic [HISTORY_PORTS-1:0][OFFSETS-1:0] scan_near;
   logic [OFFSETS-1:0] scan_near_any;
+  logic [OFFSETS-1:0] scan_marks;
   logic [3:0][OFFSETS-1:0] near_offsets;
   logic [63:0] result_near;
 
   assign history_claim = next_valid && !history_claimed;
-  assign scan_active = (scan_address < scan_end_address) || ((scan_address == scan_end_address) && (scan_end_bank != 2'd0));
+  assign scan_end_next = (write_index <= 7'(SET_KEEPS)) ? 7'd0 :
+                         (write_index - 7'(SET_KEEPS) > 7'(HISTORY_ENTRIES)) ? 7'(HISTORY_ENTRIES) : write_index - 7'(SET_KEEPS);
+  assign scan_index = 7'(scan_address) * 7'(HISTORY_PORTS);
+  assign scan_active = scan_index < scan_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history_claimed <= 1'b0;
       scan_address <= '0;
-      scan_end_address <= '0;
-      scan_end_bank <= '0;
+      scan_end <= '0;
+      scan_ran <= 1'b0;
     end
     else if (frame_start) begin
       history_claimed <= 1'b0;
       scan_address <= '0;
-      scan_end_address <= '0;
-      scan_end_bank <= '0;
+      scan_end <= '0;
+      scan_ran <= 1'b0;
     end
     else begin
       history_claimed <= next_valid;
+      scan_ran <= scan_active;
       if (history_claim) begin
         scan_address <= '0;
-        scan_end_address <= write_address;
-        scan_end_bank <= write_bank;
+        scan_end <= scan_end_next;
       end
       else if (scan_active) begin
         scan_address <= scan_address + 6'd1;
@@ -218,7 +228,7 @@ module trk_dedup
     logic [4:0] col_near;
 
     assign held = history[b][scan_address[$clog2(HISTORY_DEPTH)-1:0]];
-    assign scan_valid[b] = scan_active && ((scan_address < scan_end_address) || (2'(b) < scan_end_bank));
+    assign scan_valid[b] = scan_index + 7'(b) < scan_end;
     assign row_gap = $signed({4'd0, held[13:8]}) - 10'(scan_row);
     assign col_gap = $signed({2'd0, held[7:0]}) - $signed({2'd0, scan_col});
     assign row_low = row_gap - $signed({6'd0, dist_row});
@@ -245,14 +255,23 @@ module trk_dedup
       scan_near_any = scan_near_any | scan_near[b];
   end
 
-  // four marks, one for each region sequence number, since a region's marks are built
-  // while the one before it runs and read up to six cycles into the one after it
+  always_ff @(posedge clk) begin
+    if (history_claim)
+      scan_marks <= '0;
+    else if (scan_active)
+      scan_marks <= scan_marks | scan_near_any;
+  end
+
+  // Four marks, one for each region sequence number, since a region's marks are built
+  // while the one before it runs and read up to six cycles into the one after it. A mark
+  // is only loaded, with zero at the descriptor and with the scan's result at its end, so
+  // that synthesis gates its clock.
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
       if (history_claim && (next_seq == 2'(m)))
         near_offsets[m] <= '0;
-      else if (scan_active && (scan_buffer == 2'(m)))
-        near_offsets[m] <= near_offsets[m] | scan_near_any;
+      else if (scan_ran && !scan_active && (scan_buffer == 2'(m)))
+        near_offsets[m] <= scan_marks;
     end
   end
 
@@ -447,12 +466,21 @@ module trk_dedup
   end
 
 `ifndef SYNTHESIS
+  // end of each region's scan, for the check that the set holds every match the scan left out
+  logic [3:0][6:0] scan_covered;
+
+  always_ff @(posedge clk) begin
+    if (history_claim)
+      scan_covered[next_seq] <= scan_end_next;
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(result_valid && cand_state != CAND_IDLE)) else $error("region result during the candidate phase");
       assert (!(history_claim && scan_active)) else $error("history scan still running at the next descriptor");
       assert (!(result_valid && scan_active && scan_buffer == result_seq)) else $error("history scan still running at its region's result");
-      assert (!(history_claim && 7'(write_address) * 7'(HISTORY_PORTS) + 7'(write_bank) > 7'(HISTORY_ENTRIES))) else $error("history full at a descriptor");
+      assert (!(result_valid && !scan_active && scan_ran && scan_buffer == result_seq)) else $error("history marks loaded at their region's result");
+      assert (!(result_valid && result_confirmed && write_index > scan_covered[result_seq] + 7'(DUP_ENTRIES))) else $error("a match outside the set was not scanned");
     end
   end
 `endif

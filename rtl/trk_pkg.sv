@@ -18,8 +18,10 @@ package trk_pkg;
   localparam int CANDIDATES = 16;
   localparam int DUP_ENTRIES = 16;
 
-  // match history: a region's scan covers the matches of the regions two and more before it
-  localparam int HISTORY_ENTRIES = SLOTS - 2;
+  // match history: a match leaves the set only after 16 newer ones, so at most the
+  // first 47 of a frame's 63 earlier matches are ever outside it at a decision
+  localparam int HISTORY_ENTRIES = SLOTS - DUP_ENTRIES - 1;
+  localparam int SET_KEEPS = DUP_ENTRIES - 2;
   localparam int HISTORY_PORTS = (HISTORY_ENTRIES + REGION_CYCLES - 2) / (REGION_CYCLES - 1);
   localparam int HISTORY_DEPTH = (HISTORY_ENTRIES + HISTORY_PORTS - 1) / HISTORY_PORTS;
 
