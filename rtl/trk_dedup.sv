@@ -156,23 +156,23 @@ module trk_dedup
   // History scan. Each region's offsets are marked near a held match while the region
   // before it runs, from the descriptor onward. At most two matches are made between the
   // descriptor and the region's decision, so the set still holds the newest 14 of those
-  // made before the descriptor, and the scan reads only the older ones.
+  // made before the descriptor, and the scan reads only the older ones. The prediction is
+  // read from the descriptor, which the predictor holds until the next one, after the scan.
   logic history_claimed;
   logic history_claim;
   logic [6:0] scan_end_next;
   logic [6:0] scan_end;
   logic [5:0] scan_address;
   logic [6:0] scan_index;
-  logic [1:0] scan_buffer;
-  logic signed [6:0] scan_row;
-  logic [7:0] scan_col;
+  logic scan_buffer;
+  logic scan_open;
   logic scan_active;
-  logic scan_ran;
+  logic mark_load;
   logic [HISTORY_PORTS-1:0] scan_valid;
   logic [HISTORY_PORTS-1:0][OFFSETS-1:0] scan_near;
   logic [OFFSETS-1:0] scan_near_any;
   logic [OFFSETS-1:0] scan_marks;
-  logic [3:0][OFFSETS-1:0] near_offsets;
+  logic [1:0][OFFSETS-1:0] near_offsets;
   logic [63:0] result_near;
 
   assign history_claim = next_valid && !history_claimed;
@@ -180,39 +180,40 @@ module trk_dedup
                          (write_index - 7'(SET_KEEPS) > 7'(HISTORY_ENTRIES)) ? 7'(HISTORY_ENTRIES) : write_index - 7'(SET_KEEPS);
   assign scan_index = 7'(scan_address) * 7'(HISTORY_PORTS);
   assign scan_active = scan_index < scan_end;
+  assign mark_load = scan_open && !scan_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history_claimed <= 1'b0;
       scan_address <= '0;
       scan_end <= '0;
-      scan_ran <= 1'b0;
+      scan_open <= 1'b0;
     end
     else if (frame_start) begin
       history_claimed <= 1'b0;
       scan_address <= '0;
       scan_end <= '0;
-      scan_ran <= 1'b0;
+      scan_open <= 1'b0;
     end
     else begin
       history_claimed <= next_valid;
-      scan_ran <= scan_active;
       if (history_claim) begin
         scan_address <= '0;
         scan_end <= scan_end_next;
+        scan_open <= 1'b1;
       end
-      else if (scan_active) begin
-        scan_address <= scan_address + 6'd1;
+      else begin
+        if (scan_active)
+          scan_address <= scan_address + 6'd1;
+        if (mark_load)
+          scan_open <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (history_claim) begin
-      scan_buffer <= next_seq;
-      scan_row <= next_row;
-      scan_col <= next_col;
-    end
+    if (history_claim)
+      scan_buffer <= next_seq[0];
   end
 
   // offsets within the distances of the held match that each bank reads
@@ -229,8 +230,8 @@ module trk_dedup
 
     assign held = history[b][scan_address[$clog2(HISTORY_DEPTH)-1:0]];
     assign scan_valid[b] = scan_index + 7'(b) < scan_end;
-    assign row_gap = $signed({4'd0, held[13:8]}) - 10'(scan_row);
-    assign col_gap = $signed({2'd0, held[7:0]}) - $signed({2'd0, scan_col});
+    assign row_gap = $signed({4'd0, held[13:8]}) - 10'(next_row);
+    assign col_gap = $signed({2'd0, held[7:0]}) - $signed({2'd0, next_col});
     assign row_low = row_gap - $signed({6'd0, dist_row});
     assign row_high = row_gap + $signed({6'd0, dist_row});
     assign col_low = col_gap - $signed({6'd0, dist_col});
@@ -262,20 +263,17 @@ module trk_dedup
       scan_marks <= scan_marks | scan_near_any;
   end
 
-  // Four marks, one for each region sequence number, since a region's marks are built
-  // while the one before it runs and read up to six cycles into the one after it. A mark
-  // is only loaded, with zero at the descriptor and with the scan's result at its end, so
-  // that synthesis gates its clock.
+  // Two marks, by the parity of the region's sequence number. A mark is loaded once, at
+  // the end of its region's scan, no earlier than the edge at which the region two before
+  // takes its decision, and it is only loaded, so that synthesis gates its clock.
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++) begin
-      if (history_claim && (next_seq == 2'(m)))
-        near_offsets[m] <= '0;
-      else if (scan_ran && !scan_active && (scan_buffer == 2'(m)))
+    for (int m = 0; m < 2; m++) begin
+      if (mark_load && (scan_buffer == 1'(m)))
         near_offsets[m] <= scan_marks;
     end
   end
 
-  assign result_near = 64'(near_offsets[result_seq]);
+  assign result_near = 64'(near_offsets[result_seq[0]]);
   assign history_hit = result_near[result_offset];
 
   // candidate phase
@@ -466,20 +464,25 @@ module trk_dedup
   end
 
 `ifndef SYNTHESIS
-  // end of each region's scan, for the check that the set holds every match the scan left out
+  // each region's scan end, and the region whose marks each mark holds
   logic [3:0][6:0] scan_covered;
+  logic [1:0] scan_region;
+  logic [1:0][1:0] mark_region;
 
   always_ff @(posedge clk) begin
-    if (history_claim)
+    if (history_claim) begin
       scan_covered[next_seq] <= scan_end_next;
+      scan_region <= next_seq;
+    end
+    if (mark_load)
+      mark_region[scan_buffer] <= scan_region;
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(result_valid && cand_state != CAND_IDLE)) else $error("region result during the candidate phase");
       assert (!(history_claim && scan_active)) else $error("history scan still running at the next descriptor");
-      assert (!(result_valid && scan_active && scan_buffer == result_seq)) else $error("history scan still running at its region's result");
-      assert (!(result_valid && !scan_active && scan_ran && scan_buffer == result_seq)) else $error("history marks loaded at their region's result");
+      assert (!(result_valid && mark_region[result_seq[0]] != result_seq)) else $error("marks of another region at a result");
       assert (!(result_valid && result_confirmed && write_index > scan_covered[result_seq] + 7'(DUP_ENTRIES))) else $error("a match outside the set was not scanned");
     end
   end
