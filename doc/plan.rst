@@ -247,12 +247,9 @@ distances of a scanned match. At most two matches are made between the
 prediction and the region's decision, so the set still holds the newest 14 of
 those made before the prediction, and the scan leaves them out. It therefore
 reads at most 47 entries in at most ``P - 1`` cycles and ends before the next
-prediction. The scan gathers the marks in a register on a clock gate of its
-own, open only in the scan's cycles, and at its end loads them into one of two
-registers, by the parity of the region's sequence number. The load comes no
-earlier than the edge at which the region two before takes its decision, so
-each region's marks hold until its own. At the decision the mark of the best
-offset is read beside the set's compare.
+prediction. The marks are loaded into one of four registers, one for each
+region sequence number, and at the decision the mark of the best offset is
+read beside the set's compare.
 
 Every confirmed match, duplicate or not, is also compared with the candidate
 store with the same distances, and covers each candidate that it is near.
@@ -596,10 +593,9 @@ passed. RTL assertions check each access and each read register load against
 the pair gate's enable, and that a pair with no request stays gated. Each macro has
 its own gate below these, whose output drives both ``A_CLK`` and
 ``A_BIST_CLK``, and ``A_MEN`` is asserted only in a cycle that
-reads or writes, and never while ``scan_en`` is high. The 43 gates named in
+reads or writes, and never while ``scan_en`` is high. The 42 gates named in
 the RTL other than the macro gates (root, unit, bank pair, delay, ingest
-channel and candidate, the duplicate unit's scan gate, and each wrapper's read
-and collar gates) take their
+channel and candidate, and each wrapper's read and collar gates) take their
 enable from a flop beside the gate, and the register gates from synthesis and
 the macro gates from logic. Every gate is sg13g2_slgcp_1, with its scan enable on ``scan_en``.
 
@@ -609,7 +605,7 @@ Clock tree
 The tree of ``clk`` is built below the gates, which are placed first. Each
 gate is moved to the centroid of the clock pins that it drives, the lowest
 level first, so that a unit gate sees where its register gates ended up and
-the root gate sees its unit gates. The 43 named gates take their enable flop
+the root gate sees its unit gates. The 42 named gates take their enable flop
 along, with any inverter or buffer between them, and these gates and cells are
 then locked, so that the tree is built to this placement and timing repair
 keeps each flop beside its gate. The root gate then sits near the
@@ -629,7 +625,7 @@ from the netlist after synthesis, are:
      - 7 unit gates
    * - unit gates
      - 7
-     - 4 (banks: the pair gates) to 949 (tracking), 1,371 in all
+     - 4 (banks: the pair gates) to 853 (tracking), 1,275 in all
    * - bank pair gates
      - 4
      - 12 (two wrappers' macro, read and collar gates and flops)
@@ -639,14 +635,9 @@ from the netlist after synthesis, are:
    * - ingest channel and candidate gates
      - 5
      - 16
-   * - the duplicate unit's scan gate
-     - 1
-     - 45
    * - register gates from synthesis, below the unit gates
-     - 666
-     - 2 to 512; 557 of them drive 5 flops or fewer, and 109 drive 3,633,
-       among them the 47 entries of the match history (14 each) and its two
-       marks (45 each)
+     - 619
+     - 2 to 512; 561 of them drive 5 flops or fewer, and 58 drive 2,833
    * - always-on delay gate and register gates on ``clk``
      - 11
      - 4 to 63
@@ -690,25 +681,25 @@ leaves take eight.
    * - below the root gate: repeaters to the 7 unit gates, and delay for the
        small units, whose trees are two or three levels shallower
      - 14
-   * - below the unit gates: 1,371 clock pins at five a leaf and eight a
+   * - below the unit gates: 1,275 clock pins at five a leaf and eight a
        level
-     - 315
+     - 290
    * - below the read gates (12 x 64 flops along a 784 um channel)
      - 180
    * - below the collar, pair, channel and candidate gates
      - 80
-   * - below the 109 wide register gates: 3,633 flops at eight a leaf and
-       eight a level, and two leaves for each history entry's 14 flops
-     - 540
+   * - below the 58 wide register gates: 2,833 flops at eight a leaf and eight
+       a level
+     - 410
    * - leaf buffers below the narrow register gates whose flops need more
-       than 100 um of wire (about one in five of 557)
-     - 110
+       than 100 um of wire (about one in five of 561)
+     - 115
    * - total for ``clk``
-     - 1,270
+     - 1,120
 
 The longest ordinary path from the clock pin to a flop passes the trunk
 buffer, a buffer at the root, the root gate, a buffer, a unit gate, three or
-four levels below it (261 sinks of the array gate, 949 of the tracking gate,
+four levels below it (261 sinks of the array gate, 853 of the tracking gate,
 at five a leaf and eight a level), a register gate, up to three levels below
 it (the array's widest gate drives 512 flops at eight a leaf) and a buffer of
 balance, so 14 stages, 11 of them buffers. The island's flops reach the same
@@ -1137,8 +1128,9 @@ the word's own wires still run to them.
 
 Synthesis prices power by the activity of the quarter-load run of the RTL,
 from its start to the end of its measured frame, with 1% of power worth 1% of
-area, and chooses the register gates by that run, with the registers that are
-idle together behind one gate (Clock tree).
+area, and chooses the register gates by that run: 619 gates below the unit
+gates instead of 1,111, with the registers that are idle together behind one
+gate (Clock tree).
 
 During ingest the bank column's tree runs only to the pair being written,
 through the bank pair gates (Clocks and clock gating).
