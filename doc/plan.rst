@@ -247,9 +247,13 @@ distances of a scanned match. At most two matches are made between the
 prediction and the region's decision, so the set still holds the newest 14 of
 those made before the prediction, and the scan leaves them out. It therefore
 reads at most 47 entries in at most ``P - 1`` cycles and ends before the next
-prediction. The marks are loaded into one of four registers, one for each
-region sequence number, and at the decision the mark of the best offset is
-read beside the set's compare.
+prediction. The scan gathers the marks in one register and at its end loads
+them into one of two registers, by the parity of the region's sequence
+number. The load comes no earlier than the edge at which the region two
+before takes its decision, so each region's marks hold until its own. Because
+the two registers are only loaded, synthesis gates their clocks; the
+gathering register runs on the unit clock. At the decision the mark of the
+best offset is read beside the set's compare.
 
 Every confirmed match, duplicate or not, is also compared with the candidate
 store with the same distances, and covers each candidate that it is near.
@@ -625,7 +629,7 @@ from the netlist after synthesis, are:
      - 7 unit gates
    * - unit gates
      - 7
-     - 4 (banks: the pair gates) to 853 (tracking), 1,275 in all
+     - 4 (banks: the pair gates) to 949 (tracking), 1,371 in all
    * - bank pair gates
      - 4
      - 12 (two wrappers' macro, read and collar gates and flops)
@@ -636,8 +640,10 @@ from the netlist after synthesis, are:
      - 5
      - 16
    * - register gates from synthesis, below the unit gates
-     - 619
-     - 2 to 512; 561 of them drive 5 flops or fewer, and 58 drive 2,833
+     - 666
+     - 2 to 512; 557 of them drive 5 flops or fewer, and 109 drive 3,633,
+       among them the 47 entries of the match history (14 each) and its two
+       marks (45 each)
    * - always-on delay gate and register gates on ``clk``
      - 11
      - 4 to 63
@@ -681,25 +687,25 @@ leaves take eight.
    * - below the root gate: repeaters to the 7 unit gates, and delay for the
        small units, whose trees are two or three levels shallower
      - 14
-   * - below the unit gates: 1,275 clock pins at five a leaf and eight a
+   * - below the unit gates: 1,371 clock pins at five a leaf and eight a
        level
-     - 290
+     - 315
    * - below the read gates (12 x 64 flops along a 784 um channel)
      - 180
    * - below the collar, pair, channel and candidate gates
      - 80
-   * - below the 58 wide register gates: 2,833 flops at eight a leaf and eight
-       a level
-     - 410
+   * - below the 109 wide register gates: 3,633 flops at eight a leaf and
+       eight a level, and two leaves for each history entry's 14 flops
+     - 540
    * - leaf buffers below the narrow register gates whose flops need more
-       than 100 um of wire (about one in five of 561)
-     - 115
+       than 100 um of wire (about one in five of 557)
+     - 110
    * - total for ``clk``
-     - 1,120
+     - 1,270
 
 The longest ordinary path from the clock pin to a flop passes the trunk
 buffer, a buffer at the root, the root gate, a buffer, a unit gate, three or
-four levels below it (261 sinks of the array gate, 853 of the tracking gate,
+four levels below it (261 sinks of the array gate, 949 of the tracking gate,
 at five a leaf and eight a level), a register gate, up to three levels below
 it (the array's widest gate drives 512 flops at eight a leaf) and a buffer of
 balance, so 14 stages, 11 of them buffers. The island's flops reach the same
@@ -1128,9 +1134,8 @@ the word's own wires still run to them.
 
 Synthesis prices power by the activity of the quarter-load run of the RTL,
 from its start to the end of its measured frame, with 1% of power worth 1% of
-area, and chooses the register gates by that run: 619 gates below the unit
-gates instead of 1,111, with the registers that are idle together behind one
-gate (Clock tree).
+area, and chooses the register gates by that run, with the registers that are
+idle together behind one gate (Clock tree).
 
 During ingest the bank column's tree runs only to the pair being written,
 through the bank pair gates (Clocks and clock gating).

@@ -77,8 +77,8 @@ export SPARE_MIX = nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 and2 sg13g2_and2_1 or
 export SPARE_TIE = sg13g2_tielo
 export SPARE_GRID = 7 5
 export SPARE_TILE_MIN = 0.25
-export SPARE_UNITS = u_predict 2 u_out 2 u_dedup 2 u_match 1 u_table 1 u_clkctl 2 u_ring 1 u_mbist 1
-export SPARE_CLUSTERS = 45
+export SPARE_UNITS = u_predict 2 u_out 2 u_dedup 6 u_match 1 u_table 1 u_clkctl 2 u_ring 1 u_mbist 1
+export SPARE_CLUSTERS = 49
 
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)report_place.tcl
 export PLACE_REPORTS = $(PEBBLE_BUILD)/reports/place

@@ -17,7 +17,7 @@ RING_CHAIN = 7
 NORTH_PORTS = re.compile(r"^(clk|rst_n|ring_\w+|test_mode|scan_\w+(\[\d+\])?|mbist_\w+)$")
 BANK_ORIENT = {0: "N", 1: "FS", 2: "N", 3: "FS", 4: "N", 5: "FS", 6: "N", 7: "FS"}
 EDGE = 4.0
-SPARE_CLUSTERS = 45
+SPARE_CLUSTERS = 49
 SPARE_MIX = {
     "tie": "sg13g2_tielo", "nand2": "sg13g2_nand2_1", "nor2": "sg13g2_nor2_1", "and2": "sg13g2_and2_1",
     "or2": "sg13g2_or2_1", "aoi21": "sg13g2_a21oi_1", "oai21": "sg13g2_o21ai_1", "mux2": "sg13g2_mux2_1",
