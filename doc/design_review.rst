@@ -605,7 +605,7 @@ are named by their ``+test`` argument.
        metal change instead of listing it as unscanned. The bad case
        ``spares_used`` lists one spare used as a fix would, two left tied
        and one unknown: the three faults fail and the used buffer's output
-       passes. Open for release 2.1: the scan shift simulation takes its
+       passes. Open for the first fix that uses a spare: the scan shift simulation takes its
        chain lengths from the scan stitch's report, which a fix that
        stitches a spare flop must update; no fix uses a spare yet, so this
        was not tried.

@@ -6,7 +6,26 @@ power grid up to TopMetal2. Signals use Metal1 to Metal5 only, so the chip can
 route over the block on TopMetal1 and TopMetal2 only where its own straps
 leave room.
 
-Release 2.0, signed off (README, Status), is a new implementation of
+Release 2.1, signed off (README, Status), mends three faults of release 2.0
+in the RTL and is laid out anew on release 2.0's outline, frozen pins, grid,
+clock plan, modes and port budgets. For the chip three behaviours change
+(specification, Duplicate suppression, Framing and Schedule). A track whose
+match lies within the distances of any earlier non-duplicate match of its
+frame is retired without a record, however many slots lie between them, where
+release 2.0 compared it with the 16 most recent matches alone and could send
+one label under two slots in every later frame. A word sampled one edge
+before the ready edge leaves the parser in Hunt, where release 2.0 could
+accept a header one word later. At 15 and 16 lanes, which the block does not
+use, a frame with no live slot keeps its ready edge at ``t_T + 35``. Every
+other field, cycle and port behaviour is release 2.0's. Inside, the
+duplicate unit holds a match history of 47 entries, the placement, clock
+tree, scan order and timing views are new, and the layout holds 49 clusters
+of spare cells. The chip integrates release 2.1, whose views ``make
+handoff`` writes from the release layout that ``make signoff`` builds; the
+views of releases 2.0 and 1.5 are written the same way from their commits
+(README, Rebuilding the released layouts).
+
+Release 2.0 is a new implementation of
 the block with release 1.5's record field in the RTL. For the chip nothing
 changes at the ports, the pins or the budgets: the outline, the frozen pin
 placement (``flow/pins_frozen.tcl``), the supply taps, the modes, the clocks
@@ -15,10 +34,7 @@ cycle at the ports. Inside, the placement, the clock tree, the scan chains'
 order and the timing views are new, and the layout holds 45 clusters of spare
 cells (630 cells, 1.0% of the standard-cell area) for later fixes in metal
 alone (specification, Spare cells). The spares never switch and add about
-0.12 uW of leakage. The chip integrates release 2.0, whose views ``make
-handoff`` writes from the release layout that ``make signoff`` builds; release
-1.5's views are written the same way from release 1.5's commit (README,
-Rebuilding the released layouts).
+0.12 uW of leakage.
 
 Release 1.5 adds the frame's displacement to bits [21:14] of every record
 (interface description, Records). For the chip this is the one change: a
@@ -420,10 +436,11 @@ resets come straight from the pins.
        follows
 
 ``mbist_en`` may change only while ``rst_n`` is low, and ``rst_n`` must be
-pulsed after every MBIST run. ``ring_clk`` may be stopped at any time when
-no settings transfer is pending, that is outside a ring access and the transfer
-that follows it (specification, Settings handshake). The core then keeps its settings, and after a core reset the
-ring resends them once its clock runs again.
+pulsed after every MBIST run. ``ring_clk`` may be stopped at any time when no
+settings transfer is pending, that is outside a ring access and the transfer
+that follows it (specification, Settings handshake). The core then keeps its
+settings, and after a core reset the ring resends them once its clock runs
+again.
 
 The clock-tree check of run ``f1`` (``build/checks/final/clock``) gives
 the insertion delays below, for an ideal edge at the clock pin. The macros'

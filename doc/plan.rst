@@ -893,12 +893,13 @@ A cluster takes 51.36 um of row and 194.14 um2. The instances are named
 ``spare_<cluster>_<kind>`` (for example ``spare_c12_nand2``), and the tie net
 ``spare_<cluster>_low``.
 
-The clusters take about 1% of the standard-cell area. Release 1.4's final
-layout holds 871,001 um2 of standard cells, repair and clock buffers included
-and fillers, decoupling cells and antenna diodes left out, so 1% is
-8,710 um2, or 44.9 clusters. The block has 45 clusters, 630 cells and
-8,736 um2 (1.00%). They raise the utilization by 0.24 points, within the
-tolerance of the 52% that Floorplan sets.
+The clusters take about 1% of the standard-cell area. Release 2.1's final
+layout holds 951,900 um2 of standard cells besides the spares, repair and
+clock buffers included and fillers, decoupling cells and antenna diodes left
+out, so 1% is 9,519 um2, or 49.0 clusters. The block has 49 clusters, 686
+cells and 9,513 um2 (1.00%), and they raise the utilization by 0.26 points.
+Release 2.0 had 45 clusters, 1% of release 1.4's 871,001 um2; the four more
+go over the duplicate unit, which the match history nearly doubled.
 
 The clusters are placed after global placement and the scan stitch:
 
@@ -910,7 +911,7 @@ The clusters are placed after global placement and the scan stitch:
   cluster lies in that channel. The two tiles of the middle row there hold
   only slivers of two channels (8%) and get none, so 33 of the 35 tiles
   qualify and each channel has two clusters.
-* The other 12 clusters go over the control units. Each goes to the cell of
+* The other 16 clusters go over the control units. Each goes to the cell of
   its unit that lies farthest, along the routing axes, from every cluster
   placed before it, so every extra cluster lowers its unit's largest
   distance.
@@ -929,9 +930,9 @@ The clusters are placed after global placement and the scan stitch:
      - 2
      - the far end of such a path, and a new record bit at the east edge
    * - ``u_dedup``
-     - 2
-     - the largest control unit (4,359 cells in release 1.4's layout), spread
-       from the array to the south edge
+     - 6
+     - the largest control unit (6,727 cells after synthesis with the match
+       history, 4,575 without), spread from the array to the south edge
    * - ``u_clkctl``
      - 2
      - the spine's always-on logic, and the gates' enable flops across the
@@ -982,7 +983,9 @@ failed the project's clock-tree check. The grid of 7 by 5 gave 1,181 (run
 rel20), and one of 8 by 5 with 7 extra clusters 1,220 (run rel20b). The cause
 was not found, so the tree's buffer count is checked again whenever the plan
 changes. Run t4 (placement density 0.37) has 1,208, and the released
-layout of release 2.0 (run t5 with the ECO round) 1,201.
+layout of release 2.0 (run t5 with the ECO round) 1,201. On release 2.1's
+netlist the plan of 47 clusters gave 1,521 (run n2) and the released plan of 49
+gives 1,507 (run n3), against 1,270 derived.
 
 On release 2.0's layout (run rel20) the largest distance is 365.5 um after
 placement and 325.7 um on the final layout, and 95% of the control units'
@@ -990,10 +993,16 @@ cells lie within 164.4 um; on the layout of run t4 the largest distance is
 349.4 um and 95% of the control units' cells lie within 180.9 um; on the
 released layout (run t5 with the ECO round) they are 360.8 um after
 placement and 349.4 um and 180.2 um on the final layout. No spare moved between global placement and the
-final layout. Three clusters lie within 310 um of the predictor's
-displacement register and three within 180 um of the record bits that
-release 1.5 fed, so a fix like release 1.5's finds its 16 buffers near both
-ends, at three a cluster with an inverter pair counted as one.
+final layout. On release 2.1's layout (run n3) the largest distance is 362.0
+um after placement and 331.1 um on the final layout, and 95% of the control
+units' cells lie within 167.5 and 167.0 um; with four extra clusters over
+the duplicate unit the share was 202.7 um (run n2). On release 2.0's layout
+three clusters lay within 310 um of the predictor's displacement register and
+three within 180 um of the record bits that release 1.5 fed. On release 2.1's
+every flop of the displacement register has three clusters within 273 um, and
+every one of those record bits, which now lie along 755 um of the east side,
+three within 231 um, so a fix like release 1.5's finds its 16 buffers near
+both ends, at three a cluster with an inverter pair counted as one.
 
 Every input of a spare, the flop's clock, data, scan data, scan enable and
 reset included, is tied to its cluster's tie-low cell. The tie cell's
@@ -1022,14 +1031,14 @@ cluster added as a new leaf on the branch above, since the leaves are built
 to the fanout limit of 8. Its reset and scan enable likewise come from nets
 with room, and it is stitched into its nearest chain in the same metal
 change, so that the requirements' full scan holds. The fix lists every spare
-that it uses in the flow's settings (``SPARE_USED``, empty in release 2.0).
+that it uses in the flow's settings (``SPARE_USED``, empty in releases 2.0 and 2.1).
 Every fix is timed at the slow and fast corners against the block's goals
 before it is routed, because a flop far from its gate can cost its
 neighbours hold. The changed nets are then routed incrementally, with every
 cell in place, so that only the metal and via masks change.
 
 The project's floorplan check holds the placed and final layouts to this plan:
-45 clusters of this mix, every spare fixed, every input on its cluster's tie
+49 clusters of this mix, every spare fixed, every input on its cluster's tie
 net, every output open, no spare flop on a chain, and the two distances above.
 On the placed layout the chains are traced from ``scan_in`` to ``scan_out``
 and no spare flop may be on one. On the routed layout, whose scan paths pass

@@ -897,3 +897,43 @@ buffers.
      - 0
      - 878,193 (cells, sign-off)
      - signoff_release.rst
+   * - n1 (working tree after commit 7ad50f8)
+     - release 2.1's first RTL: match history of 62 entries, four marks gathered in place
+     - whole sign-off: goals miss power (48.45 mW); own checks miss spare reach (216.2 um), utilization (55.54%) and the clock tree's insertion
+     - +0.481 (sign-off)
+     - 0
+     - +0.067 (sign-off, fast)
+     - 1
+     - 0
+     - 992,130 (cells, sign-off)
+     - release21.rst
+   * - n2 (working tree after commit fb967ae)
+     - 47-entry history, marks loaded at the scan's end; 47 spare clusters
+     - whole sign-off: goals 7 of 7 (47.30 mW); own checks miss spare reach (202.7 um), utilization (54.86%) and the ``ring_clk`` buffers (42)
+     - +0.437 (sign-off)
+     - 0
+     - +0.065 (sign-off, fast)
+     - 1
+     - 0
+     - 967,590 (cells, sign-off)
+     - release21.rst
+   * - n3 (working tree after commit b4fa72f)
+     - two marks; 49 spare clusters
+     - whole sign-off: goals 7 of 7 (47.71 mW); own checks 13 of 14, utilization 54.69% missed
+     - +0.464 (sign-off)
+     - 0
+     - +0.077 (sign-off, fast)
+     - 1
+     - 0
+     - 961,380 (cells, sign-off)
+     - release21.rst
+   * - n4 (working tree after commit e467455)
+     - the mark register on a named clock gate
+     - whole sign-off: goals miss power (48.57 mW) and hold (+0.051 ns); own checks miss utilization (54.84%) and the ``ring_clk`` stages (3); reverted
+     - +0.664 (sign-off)
+     - 0
+     - +0.051 (sign-off, fast)
+     - 1
+     - 0
+     - 966,780 (cells, sign-off)
+     - release21.rst
