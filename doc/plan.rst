@@ -247,13 +247,12 @@ distances of a scanned match. At most two matches are made between the
 prediction and the region's decision, so the set still holds the newest 14 of
 those made before the prediction, and the scan leaves them out. It therefore
 reads at most 47 entries in at most ``P - 1`` cycles and ends before the next
-prediction. The scan gathers the marks in one register and at its end loads
-them into one of two registers, by the parity of the region's sequence
-number. The load comes no earlier than the edge at which the region two
-before takes its decision, so each region's marks hold until its own. Because
-the two registers are only loaded, synthesis gates their clocks; the
-gathering register runs on the unit clock. At the decision the mark of the
-best offset is read beside the set's compare.
+prediction. The scan gathers the marks in a register on a clock gate of its
+own, open only in the scan's cycles, and at its end loads them into one of two
+registers, by the parity of the region's sequence number. The load comes no
+earlier than the edge at which the region two before takes its decision, so
+each region's marks hold until its own. At the decision the mark of the best
+offset is read beside the set's compare.
 
 Every confirmed match, duplicate or not, is also compared with the candidate
 store with the same distances, and covers each candidate that it is near.
@@ -597,9 +596,10 @@ passed. RTL assertions check each access and each read register load against
 the pair gate's enable, and that a pair with no request stays gated. Each macro has
 its own gate below these, whose output drives both ``A_CLK`` and
 ``A_BIST_CLK``, and ``A_MEN`` is asserted only in a cycle that
-reads or writes, and never while ``scan_en`` is high. The 42 gates named in
+reads or writes, and never while ``scan_en`` is high. The 43 gates named in
 the RTL other than the macro gates (root, unit, bank pair, delay, ingest
-channel and candidate, and each wrapper's read and collar gates) take their
+channel and candidate, the duplicate unit's scan gate, and each wrapper's read
+and collar gates) take their
 enable from a flop beside the gate, and the register gates from synthesis and
 the macro gates from logic. Every gate is sg13g2_slgcp_1, with its scan enable on ``scan_en``.
 
@@ -609,7 +609,7 @@ Clock tree
 The tree of ``clk`` is built below the gates, which are placed first. Each
 gate is moved to the centroid of the clock pins that it drives, the lowest
 level first, so that a unit gate sees where its register gates ended up and
-the root gate sees its unit gates. The 42 named gates take their enable flop
+the root gate sees its unit gates. The 43 named gates take their enable flop
 along, with any inverter or buffer between them, and these gates and cells are
 then locked, so that the tree is built to this placement and timing repair
 keeps each flop beside its gate. The root gate then sits near the
@@ -629,7 +629,7 @@ from the netlist after synthesis, are:
      - 7 unit gates
    * - unit gates
      - 7
-     - 4 (banks: the pair gates) to 949 (tracking), 1,371 in all
+     - 4 (banks: the pair gates) to 905 (tracking), 1,327 in all
    * - bank pair gates
      - 4
      - 12 (two wrappers' macro, read and collar gates and flops)
@@ -639,6 +639,9 @@ from the netlist after synthesis, are:
    * - ingest channel and candidate gates
      - 5
      - 16
+   * - the duplicate unit's scan gate
+     - 1
+     - 45
    * - register gates from synthesis, below the unit gates
      - 666
      - 2 to 512; 557 of them drive 5 flops or fewer, and 109 drive 3,633,
@@ -687,9 +690,9 @@ leaves take eight.
    * - below the root gate: repeaters to the 7 unit gates, and delay for the
        small units, whose trees are two or three levels shallower
      - 14
-   * - below the unit gates: 1,371 clock pins at five a leaf and eight a
+   * - below the unit gates: 1,327 clock pins at five a leaf and eight a
        level
-     - 315
+     - 305
    * - below the read gates (12 x 64 flops along a 784 um channel)
      - 180
    * - below the collar, pair, channel and candidate gates
@@ -701,11 +704,11 @@ leaves take eight.
        than 100 um of wire (about one in five of 557)
      - 110
    * - total for ``clk``
-     - 1,270
+     - 1,260
 
 The longest ordinary path from the clock pin to a flop passes the trunk
 buffer, a buffer at the root, the root gate, a buffer, a unit gate, three or
-four levels below it (261 sinks of the array gate, 949 of the tracking gate,
+four levels below it (261 sinks of the array gate, 905 of the tracking gate,
 at five a leaf and eight a level), a register gate, up to three levels below
 it (the array's widest gate drives 512 flops at eight a leaf) and a buffer of
 balance, so 14 stages, 11 of them buffers. The island's flops reach the same
@@ -931,7 +934,7 @@ The clusters are placed after global placement and the scan stitch:
      - the far end of such a path, and a new record bit at the east edge
    * - ``u_dedup``
      - 6
-     - the largest control unit (6,727 cells after synthesis with the match
+     - the largest control unit (6,798 cells after synthesis with the match
        history, 4,575 without), spread from the array to the south edge
    * - ``u_clkctl``
      - 2

@@ -448,6 +448,7 @@ module pebble_trk
   trk_dedup u_dedup (
     .clk(clk_track),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .frame_start(frame_start),
     .dist_row(dist_row),
     .dist_col(dist_col),

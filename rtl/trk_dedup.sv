@@ -3,6 +3,7 @@ module trk_dedup
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic frame_start,
   input  logic [3:0] dist_row,
@@ -167,7 +168,9 @@ module trk_dedup
   logic scan_buffer;
   logic scan_open;
   logic scan_active;
+  logic scan_first;
   logic mark_load;
+  logic clk_scan;
   logic [HISTORY_PORTS-1:0] scan_valid;
   logic [HISTORY_PORTS-1:0][OFFSETS-1:0] scan_near;
   logic [OFFSETS-1:0] scan_near_any;
@@ -179,7 +182,6 @@ module trk_dedup
   assign scan_end_next = (write_index <= 7'(SET_KEEPS)) ? 7'd0 :
                          (write_index - 7'(SET_KEEPS) > 7'(HISTORY_ENTRIES)) ? 7'(HISTORY_ENTRIES) : write_index - 7'(SET_KEEPS);
   assign scan_index = 7'(scan_address) * 7'(HISTORY_PORTS);
-  assign scan_active = scan_index < scan_end;
   assign mark_load = scan_open && !scan_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -188,12 +190,16 @@ module trk_dedup
       scan_address <= '0;
       scan_end <= '0;
       scan_open <= 1'b0;
+      scan_active <= 1'b0;
+      scan_first <= 1'b0;
     end
     else if (frame_start) begin
       history_claimed <= 1'b0;
       scan_address <= '0;
       scan_end <= '0;
       scan_open <= 1'b0;
+      scan_active <= 1'b0;
+      scan_first <= 1'b0;
     end
     else begin
       history_claimed <= next_valid;
@@ -201,10 +207,15 @@ module trk_dedup
         scan_address <= '0;
         scan_end <= scan_end_next;
         scan_open <= 1'b1;
+        scan_active <= scan_end_next != 7'd0;
+        scan_first <= 1'b1;
       end
       else begin
-        if (scan_active)
+        if (scan_active) begin
           scan_address <= scan_address + 6'd1;
+          scan_active <= scan_index + 7'(HISTORY_PORTS) < scan_end;
+          scan_first <= 1'b0;
+        end
         if (mark_load)
           scan_open <= 1'b0;
       end
@@ -228,8 +239,15 @@ module trk_dedup
     logic [8:0] row_near;
     logic [4:0] col_near;
 
-    assign held = history[b][scan_address[$clog2(HISTORY_DEPTH)-1:0]];
-    assign scan_valid[b] = scan_index + 7'(b) < scan_end;
+    // the read chooses among the written entries alone, so no address passes the end
+    always_comb begin
+      held = '0;
+      for (int a = 0; a < HISTORY_DEPTH; a++) begin
+        if (scan_address == 6'(a))
+          held = history[b][a];
+      end
+    end
+    assign scan_valid[b] = scan_active && (scan_index + 7'(b) < scan_end);
     assign row_gap = $signed({4'd0, held[13:8]}) - 10'(next_row);
     assign col_gap = $signed({2'd0, held[7:0]}) - $signed({2'd0, next_col});
     assign row_low = row_gap - $signed({6'd0, dist_row});
@@ -256,11 +274,17 @@ module trk_dedup
       scan_near_any = scan_near_any | scan_near[b];
   end
 
-  always_ff @(posedge clk) begin
-    if (history_claim)
-      scan_marks <= '0;
-    else if (scan_active)
-      scan_marks <= scan_marks | scan_near_any;
+  // The marks of a scan gather on a clock of their own, which runs only in the scan's
+  // cycles: an OR that gathers is not an enable that synthesis can gate.
+  trk_clkgate u_cg_scan (
+    .clk(clk),
+    .enable(scan_active),
+    .scan_en(scan_en),
+    .gclk(clk_scan)
+  );
+
+  always_ff @(posedge clk_scan) begin
+    scan_marks <= (scan_first ? '0 : scan_marks) | scan_near_any;
   end
 
   // Two marks, by the parity of the region's sequence number. A mark is loaded once, at
@@ -269,7 +293,7 @@ module trk_dedup
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
       if (mark_load && (scan_buffer == 1'(m)))
-        near_offsets[m] <= scan_marks;
+        near_offsets[m] <= scan_first ? '0 : scan_marks;
     end
   end
 
