@@ -417,6 +417,7 @@ def dup(seed):
         expect(stats.get(name), "dup: no case of " + name)
     dup_far(sc)
     dup_history(sc)
+    dup_offsets(sc)
     sc.ring_at_edge(sc.now() + 20)
     sc.read_status()
     ring_done(sc, 20)
@@ -527,6 +528,110 @@ def dup_history(sc):
                and all(table[slot].conf >= 3 for slot in range(kept)),
                "dup: duplicates of kept indices %s not taken above slot %d" % (duplicates, kept - 1))
     expect(tested == set(range(47)), "dup: history entries tested %s" % sorted(tested))
+
+
+# homes of four groups of tracks, one a grid row, taken as candidates in the frames 0 to 3 of the
+# offset block; neighbouring rows are staggered by half the column pitch
+OFFSET_GROUPS = [[(19, 12 + 16 * j) for j in range(15)], [(4, 4 + 16 * j) for j in range(16)],
+                 [(34, 4 + 16 * j) for j in range(16)], [(49, 12 + 16 * j) for j in range(15)]]
+OFFSET_DISPLACEMENTS = (0, 3, -1, -2, 1)
+OFFSET_SEED = 21
+
+
+def planned_offset(slot, frame):
+    """Best offset of a slot in a frame of the offset block.
+
+    A track mostly takes an offset and then its mirror (44 - o), so that it returns to its home.
+    Slots 0 to 14 lead their frames and cover every offset in frames 1 to 3, and slots 17 to 61
+    cover every offset in frame 4 behind 17 or more matches."""
+    if slot < 15:
+        return (slot, 44 - slot, 15 + slot, 29 - slot)[frame - 1]
+    if slot < 31:
+        first = {15: 14, 16: 30}.get(slot, slot - 17)
+        return (first, 44 - first, first)[frame - 2]
+    if slot < 47:
+        return (61 - slot, slot - 17)[frame - 3]
+    return slot - 17
+
+
+def dup_offsets(sc):
+    """Every offset as the best match of a region whose history scan reads no entry, and of one
+    whose scan does, so that a wrong mark on any offset retires a track."""
+    settings = Settings(1024, 4, 4)
+    expect(sc.model.active == settings, "dup: offset block starts at %r" % sc.model.active)
+
+    # a stray word empties the table again
+    sc.word(0x12345678)
+    sc.idle(model.IDLE_CYCLES)
+
+    places = {}
+    shift = 0
+    empty_scan = set()
+    scanned = set()
+    for k, displacement in enumerate(OFFSET_DISPLACEMENTS):
+        shift += displacement
+        first_slot = len(places)
+        cands = [(row + shift, col) for row, col in OFFSET_GROUPS[k]] if k < len(OFFSET_GROUPS) else []
+        targets = {}
+        for slot, (row, col) in places.items():
+            dy, dx = model.offset_step(planned_offset(slot, k))
+            targets[slot] = (row + displacement + dy, col + dx)
+        labels = dict(targets)
+        labels.update((first_slot + j, cand) for j, cand in enumerate(cands))
+
+        # own labels on the moved belt, then noise over both
+        sc.belt(shift, OFFSET_SEED)
+        for slot, (row, col) in labels.items():
+            expect(0 <= row <= model.ROW_LIMIT and 0 <= col <= model.COL_LIMIT,
+                   "dup: label of slot %d at (%d, %d) leaves the band" % (slot, row, col))
+            sc.label(row, col, slot, OFFSET_SEED)
+        sc.noise(2100 + k, 6)
+        spots = sorted(labels.items())
+        for j, (slot, (row, col)) in enumerate(spots):
+            for other, (other_row, other_col) in spots[j + 1:]:
+                expect(abs(row - other_row) >= 8 or abs(col - other_col) >= 8,
+                       "dup: labels of slots %d and %d overlap" % (slot, other))
+
+        # the planned offset is the only small SAD of each search
+        for slot, (row, col) in places.items():
+            template = sc.model.templates[slot]
+            sads = {}
+            for offset in range(model.OFFSETS):
+                dy, dx = model.offset_step(offset)
+                at_row, at_col = row + displacement + dy, col + dx
+                if 0 <= at_row <= model.ROW_LIMIT and 0 <= at_col <= model.COL_LIMIT:
+                    sads[offset] = model.sad(template, sc.band, at_row, at_col)
+            best = planned_offset(slot, k)
+            runner_up = min(value for offset, value in sads.items() if offset != best)
+            expect(sads[best] <= 256 and runner_up >= sads[best] + 1024,
+                   "dup: slot %d has SAD %d at offset %d and %d elsewhere" % (slot, sads[best], best, runner_up))
+
+        before = len(sc.model.records)
+        info = sc.frame(displacement, cands)
+        records = sc.model.records[before:]
+        expect(info["tracked"] and all(taken for taken, _ in info["outcomes"])
+               and [r.slot for r in records] == sorted(places),
+               "dup: offset frame %d gave records of slots %s" % (k, [r.slot for r in records]))
+
+        # a region after at most 14 matches finds the history empty, one after 17 or more reads it
+        for index, record in enumerate(records):
+            row, col = places[record.slot]
+            offset = (record.row - row - record.displacement + 4) * 5 + record.col - col + 2
+            expect(offset == planned_offset(record.slot, k) and (record.row, record.col) == targets[record.slot],
+                   "dup: slot %d matched at offset %d in offset frame %d" % (record.slot, offset, k))
+            if index <= 14:
+                empty_scan.add(offset)
+            elif index >= 17:
+                scanned.add(offset)
+
+        table = sc.model.tables[sc.model.parity]
+        places = {slot: (table[slot].row, table[slot].col) for slot in sc.model.live}
+        expect(sorted(places) == list(range(first_slot + len(cands)))
+               and all(places[first_slot + j] == cand for j, cand in enumerate(cands)),
+               "dup: offset frame %d left slots %s" % (k, sorted(places)))
+    expect(empty_scan == set(range(model.OFFSETS)) and scanned == set(range(model.OFFSETS)),
+           "dup: offsets missed behind an empty scan %s and a read one %s"
+           % (sorted(set(range(model.OFFSETS)) - empty_scan), sorted(set(range(model.OFFSETS)) - scanned)))
 
 
 def framing(seed):
