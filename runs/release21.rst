@@ -120,6 +120,18 @@ the own checks.
      - +0.664, +0.051
      - 54.84%
      - utilization; ``ring_clk`` 3 stages
+   * - ``n5``
+     - ``n3`` with the history read that cannot pass the end
+     - 48.90
+     - +0.315, +0.087
+     - not run
+     - not run
+   * - ``n6``
+     - ``n4`` with the same read
+     - 47.46
+     - +0.496, +0.073
+     - 54.58%
+     - utilization; latest ``clk`` insertion 3.377 ns
 
 In ``n1`` the duplicate unit drew 1.665 mW over the full-load tracking
 window, 1.05 mW of it in the 180 mark flops, which the OR that gathers them
@@ -128,23 +140,40 @@ that are only loaded (``n2`` on) are gated by synthesis, and the unit drew
 0.825 mW in ``n3``. The named gate of ``n4`` saved another 0.164 mW in the
 unit, but on its placement the repair buffers drew 0.53 mW more and the clock
 tree 0.34 mW more, and hold on one scan hop fell to +0.051 ns, so power and
-hold missed the release goals; it was reverted. The ``n3`` layout is the
-release's: the revert rebuilds it component for component.
+hold missed the release goals, and it was reverted.
 
-The layout-to-layout spread of 1.3 mW across these trials comes mostly from
+The ``n3`` layout then passed the whole sign-off (run ``r21-w1``), but CI's
+equivalence step stopped before its proof on the clean checkout's placed
+netlist (run ``rel21a``), because the history's read could pass the end of
+its 47 entries::
+
+   x u_dedup.g_scan[0].held
+   warning rtl/trk_dedup.sv:231: this read of history can pass the end of [46:0]: simulation gives x there, the netlist any value, another synthesis another one (use 2^n entries, or --undefined)
+
+The read past the end only ever fed masked marks, but the project's rule
+keeps the reference free of unknowns, so the read now chooses among the
+written entries alone. That changed the netlist and so the layout. With the
+read mended, the RTL of ``n3`` gave a layout (``n5``) that missed power and
+setup (``signoff run --only slack,power``), and the RTL of ``n4`` one
+(``n6``) that met every goal; ``n6`` is the release's layout, with the named
+gate.
+
+The layout-to-layout spread of 1.6 mW across these trials comes mostly from
 the repair buffers and the clock tree, not from the duplicate unit, and it
-leaves release 2.1 0.014 mW under the power goal. The largest single part is
+is wider than release 2.1's margin to the power goal. The largest single part is
 still the operand rows' repair trees, 4.09 mW of the 8.44 mW of repair
 buffers in the tracking window (``scripts/repair_power.py``).
 
 Sign-off
 --------
 
-The whole sign-off on the ``n3`` layout, rebuilt from commit 8ba3b28 in the
-working tree (run ``r21-w1``, with ``--record``), gave the figures below; the
-same as run ``n3``.
+The whole sign-off on the ``n6`` layout in the working tree at commit dcf9944
+(run ``r21-w2``, with ``--record``) met every goal and left the mutant bar
+open on a survivor in the marks' zero constant (below); the release run is in
+``runs/signoff_release.rst`` (Release 2.1). The ``n3`` layout's run
+(``r21-w1``) is superseded with its RTL.
 
-.. list-table:: Sign-off figures, release 2.0 (run ``r20-w4``) against release 2.1 (run ``r21-w1``)
+.. list-table:: Sign-off figures, release 2.0 (run ``r20-w4``) against release 2.1 (run ``r21-w2``)
    :header-rows: 1
 
    * - Figure
@@ -153,65 +182,77 @@ same as run ``n3``.
      - Goal
    * - Setup slack, slow corner, ``func`` and ``mbist``
      - +0.665 ns
-     - +0.464 ns
+     - +0.496 ns
      - at least +0.365 ns
    * - Hold slack, fast corner
      - +0.075 ns
-     - +0.077 ns
+     - +0.073 ns
      - at least +0.063 ns
    * - Power, full-load tracking window
      - 46.65 mW
-     - 47.71 mW
+     - 47.46 mW (clock 10.53 mW)
      - at most 47.72 mW
    * - Drop, worst rail
      - 1.16%
-     - 1.13% (13.6 mV, ``VSS``; ``VDD`` 1.12%)
+     - 1.18% (14.2 mV, ``VDD``; ``VSS`` 1.12%)
      - at most 1.6%
    * - Cells after synthesis (sign-off ``size``)
      - 37,592
-     - 39,802
+     - 39,841
      - at most 62,000
    * - Utilization, cells and macros over the core
      - 52.4% (52.2% without the spares)
-     - 54.7% (54.4% without the spares)
+     - 54.6% (54.3% without the spares)
      - 52%, within 2.5 points
-   * - Mutants, all modules and control
-     - 26 of 30, 19 of 20
-     - 26 of 30, 20 of 20
-     - 26 of 30, 14 of 20
 
-The sign-off's ``rtl`` check passes with a note that 15 of 27,049 compare
-points, the bits of the scan's mark register, rest on 20,000 random cycles
-instead of a proof.
+The mutant draw of ``r21-w2`` left a fifth survivor, 25 of 30 against the bar
+of 26::
 
-The project's own checks on the same layout (run ``checks-r21``) pass 13 of
-14: quarter load 8.410 mW of standard cells and 36.84% of full load, full
-load 22.827 mW, idle 1.028 mW, ``clk`` tree 1,507 buffers in 9 to 18 stages
-(2.22 to 3.26 ns at slow, 1,270 derived), ``ring_clk`` 31 buffers in 4 to 5
-stages (30 of 30 targets), scan connections 168.0 mm, 98.8% of flops behind
-clock gates, macro enables at quarter load 48.4% of full, 13 of 13 MBIST runs
-on the routed netlist, the mutant trace 1,244,108 samples equal, and the
-spares where the plan put them (largest distance 331.1 um, 95% of the
-control units' cells within 167.0 um). ``check-spares`` fails on
-utilization::
+   note: survivor 27 (all): rtl/trk_dedup.sv:296: bit 31 of a constant inverted in 'scan_first ? '0 : scan_marks', in the logic of u_dedup.near_offsets (Yosys's $mux, pin B, bit 31 of 45)
 
-   FAIL utilization 54.69% within 2.5 points of 52% (cells 0.9614 mm2 with spares of 0.0095 mm2, macros 1.0328 mm2; 54.43% without spares)
+A region whose scan reads no entry loads its marks with that constant, and no
+bench region with an empty scan had its confirmed match at offset 31. ``dup``
+now also grows 62 textured tracks that take planned offsets frame by frame,
+so that every one of the 45 offsets is a region's confirmed match both with
+an empty scan and after 17 or more matches. Copies of the RTL with bit 31 or
+bit 7 of the constant inverted, or bit 31 forced in the gathering register,
+fail ``dup`` (``BENCH FAIL record 743 (355dc0261f3fc021) missing at edge
+205262`` for bit 31: slot 13 at offset 31) and pass ``dup``'s cases before
+the change. With the new cases the draw leaves the four survivors of earlier
+releases, 26 of 30 and 20 of 20 (run ``mut21``: ``signoff run --only
+lock,design,bench,coverage,mutants``).
 
-The outline is frozen, so the match history's cells raise the utilization:
-synthesis gives 702,365 um2 of cells against release 2.0's 647,916 um2, and
-the scan flops, clock tree and repair add the rest. The placed layout that CI
-checks is within the tolerance (53.75%). Global routing ends 1 track over on 1
-gcell edge (release 2.0: 4 tracks), and detailed routing is clean.
+The project's own checks on the same layout (run ``checks-r21b``) pass 12 of
+14: quarter load 8.349 mW of standard cells and 36.80% of full load, full
+load 22.688 mW, idle 1.059 mW, ``ring_clk`` tree 34 buffers in 4 to 5
+stages, ``clk`` tree 1,384 buffers in 10 to 17 stages (1,260 derived), scan
+connections 165.1 mm, 98.8% of flops behind clock gates, macro enables at
+quarter load 48.4% of full, 13 of 13 MBIST runs on the routed netlist, the
+mutant trace 1,244,108 samples equal, and the spares where the plan put
+them (largest distance 360.1 um, 95% of the control units' cells within
+197.9 um). Two fail::
+
+   MISS clk insertion_max at slow: 3.377 against 2.800 within 20%
+   FAIL utilization 54.58% within 2.5 points of 52% (cells 0.9574 mm2 with spares of 0.0095 mm2, macros 1.0328 mm2; 54.32% without spares)
+
+The latest ``clk`` register lies in one register gate's subtree of lane 3 (13
+stages); every other unit's latest register lies at 3.01 to 3.26 ns, and
+setup and hold meet their goals. The outline is frozen, so the match
+history's cells raise the utilization: synthesis gives 702,894 um2 of cells
+against release 2.0's 647,916 um2, and the scan flops, clock tree and repair
+add the rest. The placed layout that CI checks is within the tolerance
+(53.85%). Global routing ends 2 tracks over on 2 gcell edges (release 2.0:
+4), and detailed routing is clean.
 
 Open items
 ----------
 
-* Utilization 54.7% against the 52% that set the frozen outline; the own
-  check fails on it (above).
-* The power goal is met by 0.014 mW, within the spread of layouts of the same
-  RTL.
-* Global-route overflow of 1 track on 1 gcell edge; detailed routing is
+* Utilization 54.6% against the 52% that set the frozen outline, and the
+  latest ``clk`` insertion 0.017 ns over the check's 20%; the own checks
+  fail on both (above).
+* The power goal is met by 0.26 mW, less than the spread of layouts of the
+  same RTL (47.30 to 48.90 mW).
+* Global-route overflow of 2 tracks on 2 gcell edges; detailed routing is
   clean. The row of the project's own in ``signoff/pending`` stays.
-* The ``rtl`` check's 15 compare points that rest on random cycles (above).
 * Review cases R9-3, R9-4 and the scan shift part of R9-5, on the first fix
   that uses a spare (design review).

@@ -937,3 +937,43 @@ buffers.
      - 0
      - 966,780 (cells, sign-off)
      - release21.rst
+   * - r21-w1 (commit 8ba3b28)
+     - n3 layout rebuilt after the revert, component for component
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks (goals 7 of 7, 47.71 mW); own checks 13 of 14 (checks-r21, utilization missed); superseded with its RTL
+     - +0.464 (sign-off)
+     - 0
+     - +0.077 (sign-off, fast)
+     - 1
+     - 0
+     - 961,380 (cells, sign-off)
+     - release21.rst
+   * - rel21a (commit fa5fcc0)
+     - clean checkout of the n3 layout, ``make ci``
+     - CI stopped at the equivalence step: the history's read could pass the end of its 47 entries, so the reference held an unknown; the rest of CI passed; ``make signoff`` stopped by hand
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release21.rst
+   * - n5 (working tree, read mended on n3's RTL)
+     - history read among the written entries alone
+     - ``signoff run --only slack,power``: power 48.90 mW and setup +0.315 ns, both outside the goals; not taken further
+     - +0.315 (sign-off)
+     - n/a
+     - +0.087 (sign-off, fast)
+     - 7
+     - n/a
+     - n/a
+     - release21.rst
+   * - n6 (working tree at commit dcf9944)
+     - history read mended, the named gate on the mark register
+     - whole sign-off with ``--record`` (r21-w2): goals 7 of 7 (47.46 mW), mutants open on a survivor in the marks' zero constant (25 of 30); own checks 12 of 14 (checks-r21b: utilization 54.58%, latest ``clk`` insertion 3.377 ns)
+     - +0.496 (sign-off)
+     - 0
+     - +0.073 (sign-off, fast)
+     - 2
+     - 0
+     - 957,380 (cells, sign-off)
+     - release21.rst
