@@ -244,6 +244,23 @@ add the rest. The placed layout that CI checks is within the tolerance
 (53.85%). Global routing ends 2 tracks over on 2 gcell edges (release 2.0:
 4), and detailed routing is clean.
 
+Extra DRC rules and density
+---------------------------
+
+The kit's extra DRC rules and density on the ``n6`` layout (run
+``drc-extra21``, ``signoff run signoff/pebble_trk_drc_extra.toml --only drc
+--out build/drc_extra21 -j 4``, final DEF SHA-256 ``efc6b0663a36ec15...``,
+the same as the clean checkouts') ended PASS after 2,251 s: 862 rules and
+every density rule, 0 markers in the front-end, back-end, density and six
+extra parts. The wells part's 1,548 ``NW.b1`` markers, which the check does
+not count, lie 258 each inside ``u_wbank1`` to ``u_wbank6``, as in every
+release. Density by layer: Activ 35.49% against the 35% minimum (release
+2.0: 35.19%), GatPoly 25.07%, Metal1 to Metal5 40.77%, 37.85%, 36.17%,
+42.40% and 47.26%, TopMetal1 and TopMetal2 37.79% and 38.27%::
+
+   PASS  drc          3 of 3 items passed, 2251 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+
 Open items
 ----------
 

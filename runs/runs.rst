@@ -977,3 +977,23 @@ buffers.
      - 0
      - 957,380 (cells, sign-off)
      - release21.rst
+   * - drc-extra21
+     - release layout (n6 after the ECO round, final DEF ``efc6b066...``)
+     - extra DRC rules and density: PASS, 862 rules, 0 markers outside the SRAMs; Activ 35.49%; 2,251 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release21.rst
+   * - rel21b (commit dcf9944)
+     - clean checkout, ``make ci`` then ``make signoff``
+     - CI 7 of 7 steps in 296 s; final DEF equal to n6's (``efc6b066...``); SIGNOFF OPEN on ``mutants`` (25 of 30, the survivor that commit 96abd46's cases catch), 29 checks passing, ``record`` 23 of 23; own checks 12 of 14; make signoff exit status 2; 1,895 s for both
+     - +0.496 (sign-off)
+     - 0
+     - +0.073 (sign-off, fast)
+     - 2
+     - 0
+     - 957,380 (cells, sign-off)
+     - signoff_release.rst
