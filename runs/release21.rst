@@ -3,8 +3,11 @@ Release 2.1: three RTL faults of release 2.0 mended
 
 Release 2.1 mends three faults that were found in the RTL of release 2.0
 (commit a8044d1) and lays the block out again on the same outline, frozen
-pins, grid, clock plan, modes and constraints. What is still open is listed at
-the end.
+pins, grid, clock plan, modes and constraints. Release 2.1 is signed off: the
+release run ``release-2.1`` ended SIGNOFF PASS with 31 checks on the layout
+that a clean checkout of commit 94c8295 built with ``make signoff``
+(``runs/signoff_release.rst``, Release 2.1). The project's own checks pass 12
+of 14 on it. What is still open is listed at the end.
 
 The faults
 ----------
@@ -145,12 +148,9 @@ hold missed the release goals, and it was reverted.
 The ``n3`` layout then passed the whole sign-off (run ``r21-w1``), but CI's
 equivalence step stopped before its proof on the clean checkout's placed
 netlist (run ``rel21a``), because the history's read could pass the end of
-its 47 entries::
-
-   x u_dedup.g_scan[0].held
-   warning rtl/trk_dedup.sv:231: this read of history can pass the end of [46:0]: simulation gives x there, the netlist any value, another synthesis another one (use 2^n entries, or --undefined)
-
-The read past the end only ever fed masked marks, but the project's rule
+its 47 entries: the reference writer reported an unknown on the read's output
+in the scan (the findings are kept with the equivalence files under
+``tools/``). The read past the end only ever fed masked marks, but the project's rule
 keeps the reference free of unknowns, so the read now chooses among the
 written entries alone. That changed the netlist and so the layout. With the
 read mended, the RTL of ``n3`` gave a layout (``n5``) that missed power and

@@ -997,3 +997,23 @@ buffers.
      - 0
      - 957,380 (cells, sign-off)
      - signoff_release.rst
+   * - rel21c (commit 94c8295)
+     - clean checkout, ``make signoff``
+     - final DEF equal to n6's (``efc6b066...``); SIGNOFF PASS, 30 checks (mutants 26 of 30, record 23 of 23); own checks 12 of 14 (utilization, latest ``clk`` insertion); exit status 2 after 1,558 s
+     - +0.496 (sign-off)
+     - 0
+     - +0.073 (sign-off, fast)
+     - 2
+     - 0
+     - 957,380 (cells, sign-off)
+     - signoff_release.rst
+   * - release-2.1 (working tree at 049d61a)
+     - the rel21c layout
+     - ``signoff run signoff/pebble_trk.toml --release -j 8``: SIGNOFF PASS, 31 checks (mutants 26 of 30, mutant 0 proved); 1,168 s
+     - +0.496 (sign-off)
+     - 0
+     - +0.073 (sign-off, fast)
+     - 2
+     - 0
+     - 957,380 (cells, sign-off)
+     - signoff_release.rst

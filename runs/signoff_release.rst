@@ -816,3 +816,63 @@ utilization 52.41%. The last lines::
 
 The ``tool:`` row for the mutant bar stays, because the next run may miss
 the same proof for the same cause, as ``rel20d`` did.
+
+Release 2.1
+-----------
+
+Release 2.1 mends three faults of release 2.0's RTL and is a new layout of
+the whole flow on the same outline (Release 2.1 record), signed off with
+``signoff/pebble_trk.toml`` and release 2.0's goals. Its layout is run
+``n6`` after the ECO round; the working tree's sign-off of it (``r21-w2``,
+with ``--record``) wrote the figures that the ``record`` check compares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+   * - ``rel21b``
+     - ``make ci`` then ``make signoff`` from a clean checkout of commit
+       dcf9944, with the extra DRC run ``drc-extra21`` beside it
+     - CI 7 of 7 steps in 296 s; the final DEF of ``r21-w2`` byte for byte
+       (SHA-256 ``efc6b0663a36ec15...``); SIGNOFF OPEN, 29 checks passing
+       (``goals`` 7 of 7, ``record`` 23 of 23); ``mutants`` 25 of 30 on a
+       survivor that the cases of commit 96abd46 catch; own checks 12 of 14
+   * - ``rel21c``
+     - ``make signoff`` from a clean checkout of commit 94c8295, with the
+       last minutes of ``drc-extra21`` beside it
+     - the same final DEF; SIGNOFF PASS, 30 checks passing (``goals`` 7 of
+       7, ``faults`` 3 of 3, ``record`` 23 of 23, ``mutants`` 26 of 30 and
+       20 of 20 with mutant 0 proved); own checks 12 of 14 (utilization and
+       the latest ``clk`` insertion); exit status 2 after 1,558 s
+   * - ``release-2.1``
+     - ``signoff run signoff/pebble_trk.toml --release -j 8 -D
+       flow=build/flow_rel21c`` in the working tree at 049d61a (records only
+       since 94c8295), on the ``rel21c`` build's layout, with nothing else on
+       the machine
+     - SIGNOFF PASS, 31 checks passing (``lock``, ``goals`` 7 of 7,
+       ``faults`` 3 of 3, ``record`` 23 of 23, ``mutants`` 26 of 30 and 20
+       of 20 included): mutant 0's proof ended and the mutant was replaced;
+       exit status 0 after 1,168 s
+
+``release-2.1`` signs release 2.1 off. The working tree's run compares the
+limits and the locked design description with the locked folder
+(``lock``), which the clean checkouts cannot, and reads the layout that
+``rel21c`` built from its clean checkout. The row of the project's own for
+the global-route overflow names no check of the sign-off, so the release
+bars leave it to the README and the record, and the release bars do not
+read the project's own checks, whose two misses the README lists. Its
+figures equal ``r21-w2``'s: setup slack +0.496 ns (slow, ``func`` and
+``mbist``), hold slack +0.073 ns (fast), power 47.46 mW, drop 1.18%,
+utilization 54.58%. The last lines::
+
+   PASS  mutants      2 of 2 items passed, 1083 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 58 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS pebble_trk: 31 passed; not applicable: frozen, rebuilt, levels
+
+The ``tool:`` row for the mutant bar stays, because a loaded run can miss the
+same proof for the same cause.
