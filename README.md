@@ -144,8 +144,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the testbench at 16 lanes, the flow through detailed placement, a
 placement and constraint sanity check, equivalence of the placed netlist with
 the RTL, the early sign-off on the placed layout and the floorplan, spare-cell
-and scan-order check; on a clean checkout of commit dcf9944 it passed 7 of 7
-steps in 296 s (run `rel21b`). Other targets:
+and scan-order check; on a clean checkout of commit 79acd45, with an empty
+home folder, it passed 7 of 7 steps in 256 s. Other targets:
 
 | Target | Result |
 |---|---|
