@@ -30,3 +30,9 @@ export CTS_TREE_ARGS = -latency_as_skew -no_inverters -max_slew 0.2
 # resized 5,243 cells and removed 1,845 buffers. -few_cells keeps it to the cells of the
 # failing paths.
 export ECO_REPAIR_ARGS = -few_cells
+
+# The layout tool's hold repair also pads ends that meet the margin narrowly, against
+# coupling and variation (RSZ-9495), for up to 0.6% of the area: in the ECO round on release
+# 2.1's trial layouts that was 461 to 870 buffers. -hold_missed_only keeps it to the ends
+# that miss the margin.
+export ECO_HOLD_ARGS = -hold_missed_only
