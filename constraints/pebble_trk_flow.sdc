@@ -20,7 +20,8 @@ set_input_delay {*}$ring_outside -min 0.0 -add_delay [get_ports {scan_en test_mo
 # therefore bounds it by that mode's 20 ns rather than by the 7.30 ns crossing bound.
 set_max_delay 20.0 -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 
-# Data nets are held to 0.75 ns of transition in the layout. Weak cells left on long wires
+# Data nets are held to 1.0 ns of transition in the layout. Weak cells left on long wires
 # reached 1.6 ns, and such a path lost 0.5 ns between the flow's nominal extraction and the
-# sign-off's slow corner with its larger wire resistance.
-set_max_transition 0.75 [current_design]
+# sign-off's slow corner with its larger wire resistance. The ECO round's setup margin now
+# covers that loss; at 0.75 ns the repair buffers took about 8,000 um2 more.
+set_max_transition 1.0 [current_design]

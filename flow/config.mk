@@ -64,6 +64,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # wire in one step); the resize stage buffers the final placement instead.
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)post_global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)macro_ties.tcl
+export MACRO_TIE_GROUP = 8
+export MACRO_TIE_SPAN = 50
 export SCAN_CHAINS = 8
 export SCAN_RING_CHAIN = 7
 export SCAN_SYNC_PATTERN = *sync*

@@ -73,15 +73,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# repair with the routes held, and only where a check misses
-set repair_args [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : ""}]
 remove_fillers
 global_route -start_incremental
-if {[worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap {*}$repair_args
+
+# port registers' clock
+source [file dirname [file normalize [info script]]]/port_clocks.tcl
+
+# repair with the routes held
+set repair_args [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : ""}]
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if {[worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$repair_args
 }
-if {[worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_args
+# hold cells only where an end misses the margin (ECO_HOLD_ARGS): padding beyond it took
+# hundreds of buffers and setup slack
+set hold_args [expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : ""}]
+if {[worst_slack -min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_args {*}$repair_args
 }
 
 # Capacitance on the extracted wires, scaled for the slow corner as sign-off reads it. The
@@ -163,7 +172,11 @@ foreach corner $::env(CORNERS) {
 }
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-utl::info FLW 957 "ECO: worst setup slack [format %.3f $setup] ns, worst hold slack [format %.3f $hold] ns"
+set final_spread [spread [arrivals $port_pins]]
+utl::info FLW 957 "ECO: worst setup slack [format %.3f $setup] ns, worst hold slack [format %.3f $hold] ns, spread of $port_clock over the port registers [format %.3f $final_spread] ns"
+if {$setup < $setup_margin || $hold < $hold_margin || $final_spread > $port_target} {
+  utl::warn FLW 967 "ECO: the round ends short of its margins ($setup_margin ns setup, $hold_margin ns hold, $port_target ns spread)"
+}
 if {$setup < 0 || $hold < 0} {
   utl::error FLW 958 "ECO: the round leaves a timing miss"
 }

@@ -26,11 +26,11 @@ LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.l
 FLOOR_SCRIPTS := flow/config.mk flow/pins.tcl flow/pins_frozen.tcl flow/post_floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
   flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/tracks.tcl flow/fastroute.tcl flow/regions.tcl
 PLACE_SCRIPTS := flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_gates.tcl \
-  flow/report_place.tcl
+  flow/macro_ties.tcl flow/report_place.tcl
 CTS_SCRIPTS := flow/config.mk flow/pre_cts.tcl flow/place_gates.tcl flow/post_cts.tcl flow/report_timing.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/post_grt.tcl flow/report_timing.tcl
 FINAL_SCRIPTS := flow/config.mk flow/metal_fill.json
-ECO_SCRIPTS := flow/config.mk flow/eco.mk flow/eco.tcl flow/report_timing.tcl
+ECO_SCRIPTS := flow/config.mk flow/eco.mk flow/eco.tcl flow/port_clocks.tcl flow/report_timing.tcl
 FINAL := $(FLOW_BUILD)/final
 GDS_RUN ?= $(or $(PYTHON_EXE),python3)
 
@@ -190,7 +190,9 @@ $(STAMPS)/eco.sum: $(DEFS)/6_final.def FORCE
 
 $(DEFS)/7_eco.def: $(STAMPS)/eco.sum $(DEFS)/6_final.def
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	  ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE="$(ECO_CAP_SCALE)" ECO_TRIAL_SDC=$(abspath $(ECO_TRIAL_SDC))
+	  ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE="$(ECO_CAP_SCALE)" ECO_TRIAL_SDC=$(abspath $(ECO_TRIAL_SDC)) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_SKEW=$(ECO_PORT_SKEW) \
+	  ECO_PORT_CLOCK=$(ECO_PORT_CLOCK)
 	$(call write_defs,7_eco)
 
 # The stream's technology file finds its LEFs relative to the DEF, so the ECO's DEF is

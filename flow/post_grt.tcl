@@ -15,14 +15,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_macro_hold.rpt
 unset_clock_uncertainty -hold $macro_clocks
 
-# Hold between flops read about 0.04 ns better here than at sign-off's fast corner on the
-# extracted layout, so the routed paths are repaired once more with that much in hand.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.04}]
-detailed_placement
-global_route -end_incremental
-
 # Sign-off takes the extracted capacitance 1.12 times at the slow corner, since the kit's
 # rules are nominal only, and SRAM read nets of 58 to 61 fF at nominal failed the macros'
 # 64 fF there, some of which this estimate had put under 57 fF. The routed nets are held
