@@ -671,8 +671,10 @@ from the wire. On the clock wire of the placement estimate (2.49 ohm and
 0.12 ns, loaded by eight cells of its kind, reaches 0.2 ns after about 330 um.
 The trunk and the upper branches are routed on Metal4 and Metal5 (0.63 to
 0.68 ohm and 0.09 to 0.17 fF per um), where the same limit lies beyond 800 um,
-so one sg13g2_buf_16 at the pin drives the trunk of about 880 um to the root
-gate. The builder is given no fixed buffer distance: with one of 330 um it
+so two sg13g2_buf_8 drive the trunk of about 880 um from the pin to the root
+gate. The tree of ``clk`` uses buffers up to sg13g2_buf_8, since the builder put over
+100 sg13g2_buf_16 on the branches of release 2.0, which drew 2.0 mW at full
+load. The builder is given no fixed buffer distance: with one of 330 um it
 repeated every branch at that spacing and built twice the buffers. A leaf buffer takes up to 8 sinks, the Liberty
 fanout limit. The sinks of one gate are spread over the gate's unit, 20 to 40
 um apart, and the builder limits a leaf's span, so a leaf takes about five of
@@ -736,6 +738,14 @@ more buffers in the widest gate, so about 32 buffers in all. The ungated flops
 sit 4 buffers below the pin and the gated ones 5 stages down with their gate
 and its leaf, about 0.9 ns at slow, 0.59 ns at typical and 0.41 ns at fast.
 
+The registers on port paths are held to a spread of 300 ps in their clock
+arrival, the sign-off's bound, since every port budget counts from their mean
+arrival. The tree is balanced on estimated wires and the routed wires can
+widen that spread, so the ECO round on the routed layout sizes up buffers
+above the latest port registers, one size at a time, until the spread is
+within 0.25 ns by its own timing. A step that delays the clock's latest
+register or hastens the earliest port register is taken back.
+
 The project's clock-tree check holds the routed layout to the totals, the
 longest path and the insertion delay of each clock, within 20%, and to the
 sign-off's skew limits. The rows above explain the total and are not held
@@ -782,7 +792,10 @@ elsewhere: it keeps the window buffer between the bank channels and the
 array, and the best-match and duplicate logic toward the record registers. ``u_tmpl0`` and ``u_tmpl1`` lie along the north edge with their pins
 down and the north pins in the gap between them, and ``u_ttab0`` and
 ``u_ttab1`` lie along the south edge with their pins up. Records leave from
-registers at the east edge. Every macro has a 5 um keep-out. Signals use
+registers at the east edge. Every macro has a 5 um keep-out. The tied pins of
+a macro (bit masks and delay select, 129 a macro) share a tie cell in runs of
+up to 8 neighbouring pins on one edge within 50 um, held dont_touch, where
+design repair would give each pin a tie cell of its own. Signals use
 Metal1 to Metal5. Before detailed routing, decoupling cells (1.5 nF in all)
 go into the rows' gaps, and the remaining gaps get fillers widest first. With
 them Activ reaches the kit's global density of 35% without fill shapes of its
