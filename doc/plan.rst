@@ -909,11 +909,12 @@ A cluster takes 51.36 um of row and 194.14 um2. The instances are named
 ``spare_<cluster>_<kind>`` (for example ``spare_c12_nand2``), and the tie net
 ``spare_<cluster>_low``.
 
-The clusters take about 1% of the standard-cell area. Release 2.1's final
-layout holds 947,900 um2 of standard cells besides the spares, repair and
-clock buffers included and fillers, decoupling cells and antenna diodes left
-out, so 1% is 9,479 um2, or 48.8 clusters. The block has 49 clusters, 686
-cells and 9,513 um2 (1.00%), and they raise the utilization by 0.26 points.
+The clusters take about 1% of the standard-cell area. The first layout of
+release 2.1's netlist held 947,900 um2 of standard cells besides the spares,
+repair and clock buffers included and fillers, decoupling cells and antenna
+diodes left out, so 1% was 9,479 um2, or 48.8 clusters, and the block has 49
+clusters, 686 cells and 9,513 um2. The released layout holds 921,800 um2
+besides them (1.03%), and the spares raise its utilization by 0.26 points.
 Release 2.0 had 45 clusters, 1% of release 1.4's 871,001 um2; the four more
 go over the duplicate unit, which the match history nearly doubled.
 
@@ -1001,8 +1002,9 @@ was not found, so the tree's buffer count is checked again whenever the plan
 changes. Run t4 (placement density 0.37) has 1,208, and the released
 layout of release 2.0 (run t5 with the ECO round) 1,201. On release 2.1's
 netlists the plan of 47 clusters gave 1,521 (run n2) and the plan of 49 gave
-1,485 to 1,507 (runs n3 and n4); the released layout (run n6) has 1,384,
-against 1,260 derived.
+1,485 to 1,507 (runs n3 and n4), and the later trials 1,384 to 1,450 (runs
+n6 and p1 to p8); the released layout (run p8) has 1,414, against 1,260
+derived.
 
 On release 2.0's layout (run rel20) the largest distance is 365.5 um after
 placement and 325.7 um on the final layout, and 95% of the control units'
@@ -1010,10 +1012,11 @@ cells lie within 164.4 um; on the layout of run t4 the largest distance is
 349.4 um and 95% of the control units' cells lie within 180.9 um; on the
 released layout (run t5 with the ECO round) they are 360.8 um after
 placement and 349.4 um and 180.2 um on the final layout. No spare moved between global placement and the
-final layout. On release 2.1's layout (run n6) the largest distance is 360.1
+final layout. On release 2.1's layout (run p8) the largest distance is 328.0
 um after placement and on the final layout, and 95% of the control units'
-cells lie within 198.1 and 197.9 um; with four extra clusters over the
-duplicate unit the share was 202.7 um (run n2). On release 2.0's layout
+cells lie within 171.4 and 171.8 um. Over the trials of release 2.1's netlist
+that share ranged from 171.8 to 201.1 um (runs p1 and p8); with four extra
+clusters over the duplicate unit it was 202.7 um (run n2). On release 2.0's layout
 three clusters lay within 310 um of the predictor's displacement register and
 three within 180 um of the record bits that release 1.5 fed. On release 2.1's
 every flop of the displacement register has three clusters within 253 um, and

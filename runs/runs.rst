@@ -1017,3 +1017,83 @@ buffers.
      - 0
      - 957,380 (cells, sign-off)
      - signoff_release.rst
+   * - p1 (working tree)
+     - n6's flow with the tree builder's root buffer ``sg13g2_buf_8``
+     - final layout, own clock and spare checks: latest ``clk`` 3.245 ns; utilization 54.70%; 95% of the control units' cells 201.1 um from a spare (fails)
+     - +0.235 (ECO round)
+     - 0
+     - +0.071 (ECO round, fast)
+     - 1
+     - 0
+     - 961,700 (cells)
+     - release21.rst
+   * - p2 (working tree)
+     - macros' tied pins shared at the floorplan (found none to share)
+     - final layout, own clock and spare checks: latest ``clk`` 3.377 ns (misses); utilization 54.71%
+     - +0.353 (ECO round)
+     - 0
+     - +0.015 (ECO round, fast)
+     - 2
+     - 0
+     - 962,100 (cells)
+     - release21.rst
+   * - p3 (working tree)
+     - p1 with the tied pins shared after design repair
+     - utilization 54.47%, latest ``clk`` 3.177 ns; ``signoff run --only slack,power``: setup +0.206 ns and hold +0.043 ns miss, 47.54 mW; ECO trials with margins on this layout
+     - +0.206 (sign-off)
+     - 0
+     - +0.043 (sign-off, fast)
+     - n/a
+     - 0
+     - 953,400 (cells)
+     - release21.rst
+   * - p4 (working tree)
+     - p3 with data nets held to 1.0 ns of transition
+     - utilization 54.27%; port-register spread 0.389 ns (misses)
+     - +0.316 (ECO round)
+     - 0
+     - +0.012 (ECO round, fast)
+     - 1
+     - 0
+     - 945,900 (cells)
+     - release21.rst
+   * - p5 (working tree)
+     - p4 with the ECO round repairing to 0.3 and 0.1 ns
+     - 870 hold buffers in the round; utilization 54.45%
+     - +0.315 (ECO round)
+     - 0
+     - +0.128 (ECO round, fast)
+     - 1
+     - 0
+     - 952,400 (cells)
+     - release21.rst
+   * - p6 (working tree)
+     - p3, ECO round to 0.25 and 0.08 ns at missing ends only, no second hold pass at global route
+     - utilization 54.39%, latest ``clk`` 3.181 ns; ``signoff run --only slack,power``: setup +0.354 ns and hold +0.0615 ns miss, 47.52 mW
+     - +0.354 (sign-off)
+     - 0
+     - +0.0615 (sign-off, fast)
+     - 3
+     - 0
+     - 950,400 (cells)
+     - release21.rst
+   * - p7 (working tree)
+     - p4 with the changes of p6 and the port-register step
+     - utilization 54.17%, port-register spread 0.271 ns (0.368 without the step); ``signoff run --only slack,power``: 47.63 mW; own checks 14 of 14
+     - +0.456 (sign-off)
+     - 0
+     - +0.095 (sign-off, fast)
+     - 1
+     - 0
+     - 942,400 (cells)
+     - release21.rst
+   * - p8 (working tree at commit f6e91cb)
+     - p7 without the root buffer option
+     - whole sign-off with ``--record`` (r21-w3): SIGNOFF PASS, 30 checks, goals 7 of 7 (47.09 mW), mutant 0 proved; own checks 14 of 14 (checks-p8: utilization 53.87%, latest ``clk`` 3.195 ns); final DEF ``5294c28a...``
+     - +0.428 (sign-off)
+     - 0
+     - +0.077 (sign-off, fast)
+     - 1
+     - 0
+     - 931,342 (cells, sign-off)
+     - release21.rst
