@@ -22,7 +22,12 @@ were reviewed the same way, from the requirements, the specification's
 section and the layout of run rel20, by concrete fixes made from the nearest
 spares, and gave eight cases (R9-1 to R9-8); the figures marked as estimates
 come from OpenROAD sessions on rel20's final DEF with the spares reconnected
-in memory and parasitics estimated from placement. Each row gives the failing
+in memory and parasitics estimated from placement. The flow changes that
+closed release 2.1's utilization and latest ``clk`` insertion (the macros'
+shared tie cells, the ECO round's margins and port-register step, and a
+script that sized the clock trunk) were reviewed the same way, from the
+scripts and the trial layout p8, and gave eight cases (R10-1 to R10-8).
+Each row gives the failing
 case, its severity, the fix, and the test or run that covers it. Bench runs
 are named by their ``+test`` argument.
 
@@ -660,3 +665,74 @@ are named by their ``+test`` argument.
        stages. The specification says so (Spare cells).
      - ``flow-check`` and ``check-spares`` on release 2.0;
        ``flow-check-spares-bad``
+   * - R10-1
+     - The ECO round's hold repair passed the layout tool's own option for
+       padding only the ends that miss, in the flow script, where the team
+       keeps the tools' own options in ``tools/``; OpenROAD's repair has no
+       such option.
+     - major
+     - Done before the layout: the option is ``ECO_HOLD_ARGS`` in
+       ``tools/tools.mk``, described in ``tools/README.rst``.
+     - run p8, ``rel21d``
+   * - R10-2
+     - The port-register step measured the spread only before setup and hold
+       repair, design repair and the routing of the changed nets, and a miss
+       never showed. On p8 it reported 0.219 ns, while the round's own timing
+       of the routed result reads 0.268 ns against its 0.25 ns aim and the
+       own check 0.281 ns.
+     - minor
+     - Done as a warning: the round measures the spread again after its final
+       extraction and warns (``FLW 967``) where it, setup or hold ends short
+       of its margins; the own clock-tree check and the sign-off judge the
+       layout.
+     - run p8 (``FLW 967`` on the spread), ``check-clock-tree``
+   * - R10-3
+     - The step sized a buffer whenever no early port register lay below it,
+       but a larger buffer also loads its parent net and can delay the other
+       branches there, the clock's latest register among them, and sizes only
+       went up.
+     - minor
+     - Done: a step that delays the clock's latest register or hastens the
+       earliest port register is taken back, and that buffer is not tried
+       again. On p8 no step was taken back and the latest register stayed at
+       3.195 ns.
+     - run p8, ``check-clock-tree``
+   * - R10-4
+     - The trunk-sizing script sized nothing on p8, whose builder had already
+       put ``sg13g2_buf_8`` on both trunk buffers, while the commit message
+       credited it with the earlier arrivals and the specification named one
+       ``sg13g2_buf_16`` at the pin.
+     - minor
+     - Done: the script was dropped, which left p8's final DEF as it was, and
+       the specification says that two ``sg13g2_buf_8`` drive the trunk, as
+       built.
+     - run ``rel21d`` (same final DEF)
+   * - R10-5
+     - The round's verdict failed only below zero slack, although its margins
+       stand for the sign-off's goals of 0.365 ns setup and 0.063 ns hold.
+     - minor
+     - Done as a warning (``FLW 967``, with R10-2); the sign-off's ``goals``
+       check fails a layout below the goals.
+     - runs r21-w3, ``rel21d``
+   * - R10-6
+     - The flow constraints' comment said that the ECO round catches the slow
+       corner's larger wire resistance; the round, like the sign-off, scales
+       only the extracted capacitance.
+     - nit
+     - Done: the comment says that the round's setup margin covers that loss.
+     - none (comment)
+   * - R10-7
+     - The round's margins and aims stood in ``flow/config.mk``, whose
+       content stamps every stage, so changing one margin would rebuild the
+       whole layout.
+     - nit
+     - Done: they stand in ``flow/eco.mk``, which stamps the ECO round alone.
+     - run p8 (same final DEF after the move)
+   * - R10-8
+     - The shared tie cells' group size had no bound in the script, and
+       several comments summarized their files or gave figures without the
+       run that made them.
+     - nit
+     - Done: a group size over the fanout limit of 8 stops the flow (``FLW
+       960``), and the comments were cut to the hazards they explain.
+     - ``check-spares`` (logic tie nets within 8)

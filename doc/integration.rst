@@ -6,9 +6,11 @@ power grid up to TopMetal2. Signals use Metal1 to Metal5 only, so the chip can
 route over the block on TopMetal1 and TopMetal2 only where its own straps
 leave room.
 
-Release 2.1, signed off (README, Status), mends three faults of release 2.0
-in the RTL and is laid out anew on release 2.0's outline, frozen pins, grid,
-clock plan, modes and port budgets. For the chip three behaviours change
+Release 2.1 mends three faults of release 2.0 in the RTL and is laid out
+anew on release 2.0's outline, frozen pins, grid, clock plan, modes and port
+budgets. It is signed off on the layout that a clean checkout of commit
+768812d builds with ``make signoff`` (run ``rel21d``, whose sign-off and own
+checks pass, and release run ``release-2.1b``; README, Status). For the chip three behaviours change
 (specification, Duplicate suppression, Framing and Schedule). A track whose
 match lies within the distances of any earlier non-duplicate match of its
 frame is retired without a record, however many slots lie between them, where

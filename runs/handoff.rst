@@ -548,16 +548,18 @@ still holds. The worst setup is +1.906 ns (``scan_in[0]``, slow).
 Views of the release 2.1 layout
 -------------------------------
 
-``make handoff`` was run on the layout after the ECO round of run ``n6``
-(working tree at commit 96abd46, final DEF SHA-256 ``efc6b0663a36ec15...``)
-into ``build/handoff``, and ``make handoff-check`` passed. The netlist holds
-the 686 spare cells with their outputs open, and the Liberty views have the
-same ports and arcs as release 2.0's. Read back with the chip's registers at
-the block's mean register arrival (``make handoff-latency``; ``clk`` 3.073 ns
-at the slow corner over 7,708 registers), every port meets setup and hold at
-every corner: 0 of 678 timed port slacks below zero (72 more have no arc in
-the functional view, as on release 2.0's). The thinnest are hold on ``in_data[7]``: +0.252, +0.149 and
-+0.066 ns at the slow, typical and fast corners, against +0.213, +0.126 and
-+0.049 ns on release 2.0's views, so the chip's side of that budget
-(integration notes, Timing budgets) still holds. The worst setup is +1.778 ns
-(``in_valid``, slow).
+``make handoff`` was run on the layout after the ECO round of run ``p8``, in
+the clean checkout of commit 768812d that run ``rel21d`` built (final DEF
+SHA-256 ``5294c28a80bf0a4d...``), into ``build/handoff``, and ``make
+handoff-check`` passed. The netlist holds the 686 spare cells with their
+outputs open, and the Liberty views have the same ports and arcs as release
+2.0's. Read back with the chip's registers at the block's mean register
+arrival (``make handoff-latency``; ``clk`` 2.774 ns at the slow corner over
+7,708 registers), every port meets setup and hold at every corner: 0 of 678
+timed port slacks below zero (72 more have no arc in the functional view, as
+on release 2.0's). The thinnest are hold on ``in_data[23]``: +0.217, +0.126
+and +0.063 ns at the slow, typical and fast corners, against +0.252, +0.149
+and +0.066 ns (``in_data[7]``) on the views of release 2.1's first layout,
+``n6``, and +0.213, +0.126 and +0.049 ns on release 2.0's, so the chip's side
+of that budget (integration notes, Timing budgets) still holds. The worst
+setup is +1.562 ns (``scan_in[6]``, slow).

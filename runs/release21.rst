@@ -3,11 +3,14 @@ Release 2.1: three RTL faults of release 2.0 mended
 
 Release 2.1 mends three faults that were found in the RTL of release 2.0
 (commit a8044d1) and lays the block out again on the same outline, frozen
-pins, grid, clock plan, modes and constraints. Release 2.1 is signed off: the
-release run ``release-2.1`` ended SIGNOFF PASS with 31 checks on the layout
-that a clean checkout of commit 94c8295 built with ``make signoff``
-(``runs/signoff_release.rst``, Release 2.1). The project's own checks pass 12
-of 14 on it. What is still open is listed at the end.
+pins, grid, clock plan, modes and constraints. Release 2.1 is signed off on
+layout ``p8``: a clean checkout of commit 768812d built it with ``make
+signoff``, whose whole sign-off ended SIGNOFF PASS and whose own checks passed
+14 of 14 (run ``rel21d``), and the release run ``release-2.1b`` ended SIGNOFF
+PASS with 31 checks on it (``runs/signoff_release.rst``, Release 2.1). The
+first release layout, ``n6``, missed the project's own targets for the
+utilization and the latest ``clk`` insertion (Closing the targets). What is
+still open is listed at the end.
 
 The faults
 ----------
@@ -164,14 +167,15 @@ is wider than release 2.1's margin to the power goal. The largest single part is
 still the operand rows' repair trees, 4.09 mW of the 8.44 mW of repair
 buffers in the tracking window (``scripts/repair_power.py``).
 
-Sign-off
---------
+Sign-off of layout n6
+---------------------
 
 The whole sign-off on the ``n6`` layout in the working tree at commit dcf9944
 (run ``r21-w2``, with ``--record``) met every goal and left the mutant bar
-open on a survivor in the marks' zero constant (below); the release run is in
-``runs/signoff_release.rst`` (Release 2.1). The ``n3`` layout's run
-(``r21-w1``) is superseded with its RTL.
+open on a survivor in the marks' zero constant (below). Its release run
+``release-2.1`` is in ``runs/signoff_release.rst`` (Release 2.1). The ``n3``
+layout's run (``r21-w1``) is superseded with its RTL, and ``n6`` with layout
+``p8`` (Closing the targets).
 
 .. list-table:: Sign-off figures, release 2.0 (run ``r20-w4``) against release 2.1 (run ``r21-w2``)
    :header-rows: 1
@@ -244,32 +248,216 @@ add the rest. The placed layout that CI checks is within the tolerance
 (53.85%). Global routing ends 2 tracks over on 2 gcell edges (release 2.0:
 4), and detailed routing is clean.
 
+Closing the targets
+-------------------
+
+Layout ``n6`` missed two of the project's own targets: the utilization was
+54.58% against the 52% that set the frozen outline, with 2.5 points allowed,
+and the latest ``clk`` register came 3.377 ns after the clock edge at the slow
+corner against the derived 2.8 ns, with 20% allowed (3.36 ns). The match
+history's cells raised the area after synthesis from 647,916 to 702,894 um2.
+The latest register, a lane's row sum, lay below three gates and eleven
+buffers, where release 2.0's tree had its latest register at 3.09 ns. The RTL,
+outline, pins, grid and clock plan stayed as they were, and cells were taken
+out of repair and ties instead. Each trial below is a whole flow run to the ECO round; the
+utilization and clock figures are the own checks', and the timing and power
+figures come from ``signoff run --only slack,power``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change against ``n6``
+     - Utilization
+     - Latest ``clk`` (ns), port-register spread (ns)
+     - Setup, hold (ns), power (mW)
+   * - ``p1``
+     - tree builder's root buffer ``sg13g2_buf_8``
+     - 54.70%
+     - 3.245, 0.182
+     - not run; 95% of the control units' cells 201.1 um from a spare
+   * - ``p2``
+     - macros' tied pins share tie cells, at the floorplan
+     - 54.71%
+     - 3.377, 0.185
+     - not run
+   * - ``p3``
+     - ``p1``, with the tied pins shared after design repair
+     - 54.47%
+     - 3.177, 0.156
+     - +0.206, +0.043, 47.54
+   * - ``p4``
+     - ``p3``, data transition bound 1.0 ns
+     - 54.27%
+     - 3.229, 0.389
+     - not run
+   * - ``p5``
+     - ``p4``, ECO round repairing to 0.3 ns setup and 0.1 ns hold
+     - 54.45%
+     - as ``p4``
+     - not run; 870 hold buffers in the round
+   * - ``p6``
+     - ``p3``, ECO round to 0.25 and 0.08 ns, hold cells only at ends that
+       miss, no second hold pass at global route
+     - 54.39%
+     - 3.181, 0.148
+     - +0.354, +0.0615, 47.52
+   * - ``p7``
+     - ``p4`` with the changes of ``p6`` and the port-register step
+     - 54.17%
+     - 3.175, 0.271 (0.368 without the step)
+     - +0.456, +0.095, 47.63
+   * - ``p8``
+     - ``p7`` without the root buffer option
+     - 53.87%
+     - 3.195, 0.281
+     - +0.428, +0.077, 47.09
+
+Design repair gives each tied pin of a block its own tie cell, so the SRAMs'
+bit-mask pins held 1,536 tie cells (11,150 um2, 0.31% of the core). Sharing
+them at the floorplan (``p2``) found nothing to share, since synthesis drives
+those pins through buffers there and design repair splits them again later.
+After design repair the pins of each macro edge share a tie cell in runs of
+up to 8 within 50 um, which takes out 1,344 cells (9,754 um2, 0.27 points),
+keeps each tie net within the fanout limit of 8 and its farthest pin within
+49 um (``p3``). With the data transition bound at 1.0 ns instead of 0.75 ns
+the repair buffers took about 8,000 um2 less (``p4`` against ``p3``).
+Dropping the second hold pass between flops at global route took out another
+0.1 points (``p6``, ``p7``).
+
+The tree builder's root-buffer option moved every ``clk`` arrival about 0.16
+ns earlier (``p1``, ``p3``), but it put ``sg13g2_buf_8`` at all 158 roots of
+the subtrees and drew 0.41 mW more in the clock tree (``p7`` against ``n6``),
+which left 0.09 mW to the power goal. Sizing only the two trunk buffers above
+the root gate gave the same 0.16 ns on ``n6``'s placement at the tree stage.
+On ``p8``'s placement the builder had already put ``sg13g2_buf_8`` on both, so
+that step was dropped again; the latest register of ``p8`` is 3.195 ns as the
+builder built it.
+
+Without margins, the ECO round had left ``p3`` at +0.206 ns setup and +0.043
+ns hold at sign-off. It now repairs setup to 0.25 ns and hold to 0.08 ns on
+the extracted layout. On six rounds sign-off read setup slack 0.116 to 0.186
+ns above the round's and hold slack within 0.012 ns of it, and the goals are
+0.365 and 0.063 ns. The tool's hold repair also pads ends that meet the margin
+narrowly, which put 461 and 870 buffers into rounds on ``p3`` and ``p5`` and
+took setup slack back, so only ends that miss the margin get hold cells. A
+margin of 0.3 ns stalled the setup repair at 0.155 ns on ``p3``, because the
+paths left needed more than a few resized cells.
+
+The registers on port paths are held to a 300 ps spread of their ``clk``
+arrival. On ``p4`` it grew from 0.16 ns at the tree stage to 0.389 ns after
+routing: the capture registers of ``in_data[31:16]`` and ``in_valid`` in
+``u_clkctl`` came 0.39 ns after the MBIST status registers. The ECO round now
+sizes up buffers above the latest port registers until the spread is within
+0.25 ns by its own timing, and takes a step back if it delays the clock's
+latest register or hastens the earliest port register. On ``p7`` it took the spread from 0.368 to 0.271 ns by the own
+check. On ``p8`` it took five sizing steps on three buffers, from 0.285 to 0.219
+ns by its own timing; after the sized buffers' nets were routed the round read
+0.268 ns and the own check 0.281 ns. A probe of the round's timing with the
+three buffers at their old sizes reads 0.344 ns.
+
+Sign-off
+--------
+
+The whole sign-off on the ``p8`` layout in the working tree (run ``r21-w3``,
+with ``--record``, final DEF SHA-256 ``5294c28a80bf0a4d...``) ended SIGNOFF
+PASS with 30 checks, goals 7 of 7, and mutant 0 proved. The scripts changed
+once more after that run (the port-register step's guard, the trunk script
+dropped and the round's settings moved to ``flow/eco.mk``), and the build of
+those scripts gave the same final DEF. The clean checkout of commit 768812d
+(run ``rel21d``) rebuilt that DEF byte for byte with ``make signoff``.
+
+.. list-table:: Sign-off figures of release 2.0 (run ``r20-w4``) and of release 2.1's layouts ``n6`` (run ``r21-w2``) and ``p8`` (run ``r21-w3``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - ``n6``
+     - ``p8``
+     - Goal
+   * - Setup slack, slow corner, ``func`` and ``mbist``
+     - +0.665 ns
+     - +0.496 ns
+     - +0.428 ns
+     - at least +0.365 ns
+   * - Hold slack, fast corner
+     - +0.075 ns
+     - +0.073 ns
+     - +0.077 ns
+     - at least +0.063 ns
+   * - Power, full-load tracking window
+     - 46.65 mW
+     - 47.46 mW (clock 10.53 mW)
+     - 47.09 mW (clock 11.06 mW)
+     - at most 47.72 mW
+   * - Drop, worst rail
+     - 1.16%
+     - 1.18% (14.2 mV, ``VDD``)
+     - 1.18% (14.2 mV, ``VSS``; ``VDD`` 0.89%)
+     - at most 1.6%
+   * - Standard-cell area, placed
+     - 878,193 um2
+     - 957,383 um2
+     - 931,342 um2
+     -
+   * - Utilization, cells and macros over the core
+     - 52.4% (52.2% without the spares)
+     - 54.6% (54.3%)
+     - 53.9% (53.6%)
+     - 52%, within 2.5 points
+
+The project's own checks on the same layout (run ``checks-p8``) pass 14 of
+14: quarter load 8.187 mW of standard cells and 36.46% of full load, full
+load 22.457 mW, idle 0.899 mW, ``ring_clk`` tree 34 buffers in 4 to 5
+stages, ``clk`` tree 1,414 buffers in 10 to 20 stages (1,260 derived) with
+its latest register at 3.195 ns at slow and the port registers within 0.281
+ns, scan connections 168.9 mm, 98.8% of flops behind clock gates, macro
+enables at quarter load 48.4% of full, 13 of 13 MBIST runs on the routed
+netlist, the mutant trace 1,277,656 samples equal, and the spares where the
+plan put them (largest distance 328.0 um, 95% of the control units' cells
+within 171.8 um). From the check's report::
+
+   insertion_max         3.195  2.049    1.373  2.800 1.850 1.260        met met met
+   skew_port_registers   0.281  0.169    0.117  <=0.300 <=0.300 <=0.300  met met met
+   targets met 30, missed 0, tolerance 20%
+   pass utilization 53.87% within 2.5 points of 52% (cells 0.9313 mm2 with spares of 0.0095 mm2, macros 1.0328 mm2; 53.61% without spares)
+
+The placed layout that CI checks holds 53.46%. Global routing ends 1 track
+over on 1 gcell edge (``n6``: 2), and detailed routing is clean.
+
 Extra DRC rules and density
 ---------------------------
 
-The kit's extra DRC rules and density on the ``n6`` layout (run
-``drc-extra21``, ``signoff run signoff/pebble_trk_drc_extra.toml --only drc
---out build/drc_extra21 -j 4``, final DEF SHA-256 ``efc6b0663a36ec15...``,
-the same as the clean checkouts') ended PASS after 2,251 s: 862 rules and
-every density rule, 0 markers in the front-end, back-end, density and six
-extra parts. The wells part's 1,548 ``NW.b1`` markers, which the check does
-not count, lie 258 each inside ``u_wbank1`` to ``u_wbank6``, as in every
-release. Density by layer: Activ 35.49% against the 35% minimum (release
-2.0: 35.19%), GatPoly 25.07%, Metal1 to Metal5 40.77%, 37.85%, 36.17%,
-42.40% and 47.26%, TopMetal1 and TopMetal2 37.79% and 38.27%::
+The kit's extra DRC rules and density on the ``p8`` layout, as ``rel21d``
+built it (run ``drc-extra21b``, ``signoff run
+signoff/pebble_trk_drc_extra.toml --only drc --out build/drc_extra21b -j 4 -D
+flow=build/flow_rel21d``, final DEF SHA-256 ``5294c28a80bf0a4d...``), ended
+PASS after 2,308 s: 862 rules and every density rule, 0 markers in the
+front-end, back-end, density and six extra parts. The wells part's 1,548
+``NW.b1`` markers, which the check does not count, lie 258 each inside
+``u_wbank1`` to ``u_wbank6``, as in every release. The merged Activ of the streamed layout,
+drawn and filler shapes over the chip area, is 35.35% against the 35%
+minimum (``n6``: 35.49% by the same measure), and GatPoly 25.21% (25.07%);
+the metals' densities were not measured this time::
 
-   PASS  drc          3 of 3 items passed, 2251 s
+   PASS  drc          3 of 3 items passed, 2308 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+
+The run on ``n6`` (``drc-extra21``, final DEF ``efc6b0663a36ec15...``) had
+passed the same way after 2,251 s.
 
 Open items
 ----------
 
-* Utilization 54.6% against the 52% that set the frozen outline, and the
-  latest ``clk`` insertion 0.017 ns over the check's 20%; the own checks
-  fail on both (above).
-* The power goal is met by 0.26 mW, less than the spread of layouts of the
-  same RTL (47.30 to 48.90 mW).
-* Global-route overflow of 2 tracks on 2 gcell edges; detailed routing is
+* Several figures of ``p8`` lie near their limits: setup +0.428 ns against
+  +0.365, hold +0.077 ns against +0.063, power 47.09 mW against 47.72, and in
+  the own clock-tree check 20 stages against 20.4 allowed, a register skew of
+  0.504 ns against 0.6 and a ``ring_clk`` insertion of 1.046 ns against 1.08.
+  Each moved between trials of the same netlist by more than its margin.
+* The ECO round ends at a port-register spread of 0.268 ns by its own
+  timing, over its aim of 0.25 ns, and warns; the own check reads 0.281 ns
+  against 0.36 allowed.
+* Global-route overflow of 1 track on 1 gcell edge; detailed routing is
   clean. The row of the project's own in ``signoff/pending`` stays.
 * Review cases R9-3, R9-4 and the scan shift part of R9-5, on the first fix
   that uses a spare (design review).

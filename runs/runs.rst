@@ -1087,7 +1087,7 @@ buffers.
      - 0
      - 942,400 (cells)
      - release21.rst
-   * - p8 (working tree at commit f6e91cb)
+   * - p8 (working tree, the flow of commit f6e91cb)
      - p7 without the root buffer option
      - whole sign-off with ``--record`` (r21-w3): SIGNOFF PASS, 30 checks, goals 7 of 7 (47.09 mW), mutant 0 proved; own checks 14 of 14 (checks-p8: utilization 53.87%, latest ``clk`` 3.195 ns); final DEF ``5294c28a...``
      - +0.428 (sign-off)
@@ -1096,4 +1096,34 @@ buffers.
      - 1
      - 0
      - 931,342 (cells, sign-off)
+     - release21.rst
+   * - rel21d (commit 768812d)
+     - clean checkout, ``make signoff``
+     - final DEF equal to p8's (``5294c28a...``); SIGNOFF PASS, 30 checks (mutants 26 of 30, record 23 of 23); own checks 14 of 14; exit status 0 after 1,567 s
+     - +0.428 (sign-off)
+     - 0
+     - +0.077 (sign-off, fast)
+     - 1
+     - 0
+     - 931,342 (cells, sign-off)
+     - signoff_release.rst
+   * - release-2.1b (working tree at 79c31c5)
+     - the rel21d layout
+     - ``signoff run signoff/pebble_trk.toml --release -j 8``: SIGNOFF PASS, 31 checks (mutants 26 of 30, mutant 0 proved); 989 s
+     - +0.428 (sign-off)
+     - 0
+     - +0.077 (sign-off, fast)
+     - 1
+     - 0
+     - 931,342 (cells, sign-off)
+     - signoff_release.rst
+   * - drc-extra21b
+     - release layout (p8 after the ECO round, as rel21d built it, final DEF ``5294c28a...``)
+     - extra DRC rules and density: PASS, 862 rules, 0 markers outside the SRAMs; Activ 35.35%; 2,308 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - release21.rst

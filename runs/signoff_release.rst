@@ -822,9 +822,57 @@ Release 2.1
 
 Release 2.1 mends three faults of release 2.0's RTL and is a new layout of
 the whole flow on the same outline (Release 2.1 record), signed off with
-``signoff/pebble_trk.toml`` and release 2.0's goals. Its layout is run
-``n6`` after the ECO round; the working tree's sign-off of it (``r21-w2``,
-with ``--record``) wrote the figures that the ``record`` check compares.
+``signoff/pebble_trk.toml`` and release 2.0's goals. Its layout is run ``p8``
+after the ECO round. The first layout, ``n6``, passed the sign-off but missed
+the project's own targets for the utilization and the latest ``clk``
+insertion, and the runs on it are kept below. The working tree's sign-off of
+``p8`` (``r21-w3``, with ``--record``) wrote the figures that the ``record``
+check compares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+   * - ``rel21d``
+     - ``make signoff`` from a clean checkout of commit 768812d
+     - the final DEF of ``r21-w3`` byte for byte (SHA-256
+       ``5294c28a80bf0a4d...``); SIGNOFF PASS, 30 checks passing (``goals`` 7
+       of 7, ``faults`` 3 of 3, ``record`` 23 of 23, ``mutants`` 26 of 30 and
+       20 of 20 with mutant 0 proved); own checks 14 of 14; exit status 0 after
+       1,567 s
+   * - ``release-2.1b``
+     - ``signoff run signoff/pebble_trk.toml --release -j 8 -D
+       flow=build/flow_rel21d`` in the working tree at 79c31c5 (records only
+       since 768812d), on the ``rel21d`` build's layout, with nothing else on
+       the machine
+     - SIGNOFF PASS, 31 checks passing (``lock``, ``goals`` 7 of 7,
+       ``faults`` 3 of 3, ``record`` 23 of 23, ``mutants`` 26 of 30 and 20
+       of 20 included): mutant 0's proof ended and the mutant was replaced;
+       exit status 0 after 989 s
+
+``release-2.1b`` signs release 2.1 off, and ``rel21d``'s own checks pass on
+the same layout. The working tree's run compares the limits and the locked
+design description with the locked folder (``lock``), which the clean
+checkouts cannot, and reads the layout that ``rel21d`` built from its clean
+checkout. The row of the project's own for the global-route overflow names no
+check of the sign-off, so the release bars leave it to the README and the
+record. Its figures equal ``r21-w3``'s: setup slack +0.428 ns (slow, ``func``
+and ``mbist``), hold slack +0.077 ns (fast), power 47.09 mW, drop 1.18%,
+utilization 53.87%. The last lines::
+
+   PASS  mutants      2 of 2 items passed, 925 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 39 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS pebble_trk: 31 passed; not applicable: frozen, rebuilt, levels
+
+The ``tool:`` row for the mutant bar stays, because a loaded run can miss the
+same proof for the same cause.
+
+The runs on layout ``n6``, superseded by ``p8``:
 
 .. list-table::
    :header-rows: 1
@@ -856,23 +904,7 @@ with ``--record``) wrote the figures that the ``record`` check compares.
        of 20 included): mutant 0's proof ended and the mutant was replaced;
        exit status 0 after 1,168 s
 
-``release-2.1`` signs release 2.1 off. The working tree's run compares the
-limits and the locked design description with the locked folder
-(``lock``), which the clean checkouts cannot, and reads the layout that
-``rel21c`` built from its clean checkout. The row of the project's own for
-the global-route overflow names no check of the sign-off, so the release
-bars leave it to the README and the record, and the release bars do not
-read the project's own checks, whose two misses the README lists. Its
-figures equal ``r21-w2``'s: setup slack +0.496 ns (slow, ``func`` and
-``mbist``), hold slack +0.073 ns (fast), power 47.46 mW, drop 1.18%,
-utilization 54.58%. The last lines::
-
-   PASS  mutants      2 of 2 items passed, 1083 s
-   N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        7 of 7 items passed, 0 s
-   PASS  faults       3 of 3 items passed, 58 s
-   PASS  record       23 of 23 items passed, 0 s
-   SIGNOFF PASS pebble_trk: 31 passed; not applicable: frozen, rebuilt, levels
-
-The ``tool:`` row for the mutant bar stays, because a loaded run can miss the
-same proof for the same cause.
+``release-2.1`` ended SIGNOFF PASS on ``n6``, but the release bars do not read
+the project's own checks, and on that layout these missed the utilization
+(54.58%) and the latest ``clk`` insertion (3.377 ns), so ``n6`` was not
+signed off.
